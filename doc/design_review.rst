@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and who saw only the specification and the plan. They worked
+concrete cases through it and reported only faults they could show. Every
+fault below is fixed in the design plan (``spec.rst``) and the interface
+(``interface.rst``), and each one names the bench run or layout check that
+covers it. Bench runs are given by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - An ID covered a whole block, but 64 bits of metadata describe one
+       branch. A block with a not-taken branch at slot 1 and a taken one at
+       slot 5 trained slot 1 from slot 5's provider, or not at all.
+     - high
+     - A prediction describes exactly one branch, the first known one at or
+       after the fetch offset. After a not-taken prediction fetch continues at
+       the next slot.
+     - ``+test=multi_branch``
+   * - DR-2
+     - IDs were freed only by branch commits. 64 blocks of straight-line code
+       used every ID, ``fetch_ready`` fell and fetch hung.
+     - high
+     - Retire sends a beat for every retired ID (``commit_branch`` low when
+       nothing is written), and a beat frees its ID and every older one.
+     - ``+test=straight``
+   * - DR-3
+     - IDs were taken at n+4. With 63 in use, the lookups already in the
+       pipeline behind the 64th had no ID left and either lost their
+       prediction or overwrote a live checkpoint.
+     - high
+     - IDs are taken at acceptance, and ``fetch_ready`` falls before the IDs
+       run out.
+     - ``+test=id_stall``
+   * - DR-4
+     - Off-path lookups returned nothing, so a loop of four blocks gave half a
+       prediction a cycle.
+     - high
+     - Every accepted lookup gets a prediction at n+5. The on-path test only
+       decides whether it updates the history.
+     - ``+test=workload`` (``lookup_rate_pct``)
+   * - DR-5
+     - Wrong-path resolutions outlived a flush. Later branches of the flushing
+       block carry the flush's own ID, a resolution in the flush cycle wrote
+       after the squash, and a late one for a freed ID trained the lookup that
+       reused it.
+     - high
+     - ``flush_slot`` squashes entries of the same ID above it. Resolutions are
+       checked against a flush in the same and the previous cycle and ignored
+       for IDs that are not live. Retire sends none for a squashed ID after
+       the flush cycle.
+     - ``+test=flush_race``, ``+test=workload``
+   * - DR-6
+     - Age was taken from the oldest unretired ID. A commit and a flush of one
+       ID in one cycle made every younger ID look older, so nothing was
+       squashed, and a retired entry waiting for its macro write ranked as the
+       youngest.
+     - high
+     - Age is taken from the allocation pointer. Retired entries count as the
+       oldest and are skipped by flushes until their write is visible.
+     - ``+test=flush_race``, ``+test=loop``
+   * - DR-7
+     - The checkpoint was the history at n+1 and missed up to three older
+       predictions still in the pipeline, so every flush lost history bits.
+     - medium
+     - The checkpoint is written at n+4 from the history before the ID's own
+       bit.
+     - ``+test=loop``, ``+test=workload``
+   * - DR-8
+     - After a flush the first lookup started a new path. A wrong-path address
+       held on ``fetch_valid`` through a stall became that start, and the real
+       redirect then failed the on-path test until the next flush.
+     - medium
+     - ``fetch_redirect`` marks the first lookup of a new path. Lookups after
+       a flush are off-path until it arrives, and fetch may withdraw a pending
+       request.
+     - ``+test=loop``
+   * - DR-9
+     - An ICGx1 in front of a macro clock pin (25 fF) gave 186 ps of delay and
+       370 ps of slew at SS, so the pin could not be reached by 300 ps nor meet
+       the 60 ps clock slew limit.
+     - high
+     - The macro clock pins are ungated sinks of the register tree, and
+       ``ren_in`` and ``wen_in`` stop the accesses.
+     - our clock insertion and skew script on the routed block, and sign-off's
+       clocks check
+   * - DR-10
+     - A ``set_max_delay`` from the sensor's ``alert`` pin is dropped, because
+       an output pin cannot start a path, so the 120 ps bound was never timed.
+     - medium
+     - The bound starts at ``u_droop_sensor/clk`` with
+       ``-ignore_clock_latency``, at 120 ps plus the view's clock-to-alert
+       delay, and our own script reports the pin-to-port delay.
+     - sign-off's exceptions and slack checks, and our alert script on the
+       routed block
+   * - DR-11
+     - One single-cut via stack from M9 to the sensor's M5 pin is 34.5 ohm and
+       drops 2.8% at 0.57 mA. The core's M5 straps would also short across the
+       sensor's pins.
+     - medium
+     - At least two stacks of two cuts a level reach wide M5 pins (8.6 ohm,
+       0.7%), and the core straps stop at the sensor's ring.
+     - sign-off's ir and routing checks on the routed block
+
+The review found the rest sound on reading: the 5-cycle latency, the table
+geometry, writes with masks and no read, the core size, the 100.8 um macro
+columns, the 128-cycle initialisation with both readies low, the first AXI
+access after an AXI reset, ``s_axi_phase`` at 40% of ``clk``, stage n+3 with the
+macro clocked early, and the alert wire.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With 64 IDs outstanding the allocation pointer meets the oldest ID. A
+       flush naming the last committed ID then has an empty window, frees
+       nothing, and leaves wrong-path shadow entries alive.
+     - high
+     - At most 63 IDs are outstanding, and ``fetch_ready`` is low at 63.
+     - ``+test=id_stall``
+   * - 2
+     - A lookup accepted in the cycle after ``flush_valid`` took its ID from
+       the pointer that the flush rewrites at the same edge, so two lookups
+       could share an ID.
+     - high
+     - ``fetch_ready`` is low in the cycle after every accepted flush.
+     - ``+test=flush_race``
+   * - 3
+     - With the shadow structures full, the oldest entry was replaced. A burst
+       of wrong-path resolutions then evicted the on-path entries that older
+       lookups still needed.
+     - medium
+     - The youngest unretired entry is replaced only when it is younger than
+       the new resolution. Otherwise the resolution is dropped.
+     - ``+test=shadow_full``
+   * - 4
+     - An AXI reset that held the divider stopped ``axi_clk``, so its own
+       synchroniser was never clocked and the reset never ended. A core reset
+       that held it froze the AXI port during a core reset.
+     - high
+     - Neither reset alone holds the divider. It is cleared for one cycle when
+       both are first seen asserted together, and runs otherwise.
+     - ``+test=reset_core``, ``+test=reset_axi``
+   * - 5
+     - After a taken prediction the lookups already in flight carried fetch's
+       sequential guesses. One of them could equal the target, pass the
+       on-path test and update the history, although fetch discards it, and
+       the real redirected lookup then failed the test.
+     - medium
+     - After an on-path prediction whose next address is not the next
+       sequential block, lookups are off-path until one arrives with
+       ``fetch_redirect``, which fetch sets on that restart.
+     - ``+test=loop``
+   * - change
+     - The plan let the youngest match per table and slot override a counter.
+       That needs an age search over every matching entry inside the n+2
+       search, and keeps several entries for one key.
+     - low
+     - One entry per key, and the older one is kept. An older entry survives
+       every flush that a younger one survives, so keeping it is retire-safe,
+       and the lookup needs no age search.
+     - ``+test=loop``, ``+test=shadow_full``

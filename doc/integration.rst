@@ -1,0 +1,177 @@
+Integration notes
+=================
+
+``bpu`` is a flat hard block for the core's front end. It sits between fetch
+to its north and the execute and retire logic to its south, takes its control
+bus from the west, and carries the power team's droop sensor. The die holds 64
+cores, so 64 copies of this block. This note lists what the chip team must
+provide and what the block promises. Port-level behaviour is in
+``interface.rst``.
+
+
+Outline and pins
+----------------
+
+The block is a rectangle 1.6 times as wide as it is tall. At our current cell
+estimate it is about 196.4 x 122.9 um, with the core 2.16 um inside each edge.
+The floorplan sizes it from the synthesized netlist, so the final figures come
+with the first full run and are recorded in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - edge
+     - ports
+     - faces
+   * - north
+     - ``fetch_*``, ``pred_*``, and ``clk`` and ``rst_n`` within 6 um of the
+       centre
+     - fetch (adjacent)
+   * - south
+     - ``exe_*``, ``commit_*``, ``flush_*``
+     - execute and retire
+   * - west
+     - ``s_axi_*``, ``droop_alert``, ``axi_rst_n``
+     - control bus, clock stretcher
+   * - east
+     - ``scan_*``
+     - test
+
+* Signal pins on the west and east edges are on M4, those on the north and
+  south edges on M5.
+* The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, so
+  nothing may be routed across it.
+* The 17 SRAMs are ``fakeregfile_128x64`` abstracts and the sensor is the power
+  team's macro. The block's GDS holds their outlines only, and the chip merge
+  must supply their layouts.
+
+
+Clocks
+------
+
+* ``clk`` enters at the north centre. Inside the block every flop and the
+  sensor's clock pin are reached by at most 350 ps after the pin, the SRAM
+  clock pins by 300 ps (we assume 50 ps inside each SRAM), and the AXI-domain
+  flops by 420 ps, with skew within 80 ps. The fetch and decode neighbours are
+  built to the same 350 ps, and the paths between them are budgeted as
+  balanced, so the chip tree must deliver ``clk`` to our pin at the same time
+  as to theirs.
+* ``axi_clk`` is made inside the block by dividing ``clk`` by two with a clock
+  gate. Its edges are the ``clk`` edges that end a cycle with ``s_axi_phase``
+  at 1. The AXI master must run on ``clk`` and act only at those edges, for
+  instance with ``s_axi_phase`` as its enable. ``s_axi_phase`` is registered
+  on ``clk`` and valid at the pin 705.6 ps (60% of the period) after the mean
+  clock arrival.
+* The divider's phase is cleared when both resets are asserted together, so
+  the master must not keep its own count of the phase across a reset.
+* In scan shift ``clk`` runs at 10 ns, and ``scan_mode`` at 1 opens the
+  divider gate so the AXI flops shift on ``clk``. ``scan_mode`` and ``scan_en``
+  must be 0 in functional use.
+
+
+Resets
+------
+
+Both resets are asynchronous, active low, and synchronised inside the block.
+Their bound is one ``clk`` period from the pin to the first synchroniser stage.
+
+* At power-up, assert ``rst_n`` and ``axi_rst_n`` together for at least 8
+  ``clk`` cycles with ``clk`` running. This covers two synchroniser stages and
+  the register reset in each domain (three ``axi_clk`` edges are six ``clk``
+  cycles) and the divider clear. The two may then be released in either order.
+* After ``rst_n`` is released, the block clears its tables for 128 cycles and
+  both ``fetch_ready`` and ``commit_ready`` come up 129 ``clk`` edges after the
+  first edge that samples ``rst_n`` high. Fetch and retire simply wait for the
+  readies.
+* The core reset may be applied alone. The AXI port keeps working and ``CTRL``
+  and ``TRIM`` keep their values, while the counters read 0.
+* The AXI reset may be applied alone. Predictions keep flowing, but ``CTRL``
+  and ``TRIM`` return to 0x3 and 0x80, so software must write them again.
+
+
+Fetch obligations
+-----------------
+
+* Offer one lookup a cycle with ``fetch_valid``. A request that has not
+  transferred may be changed or withdrawn.
+* Every accepted lookup gets a prediction five cycles later, unless a flush
+  intervenes. Fetch discards predictions for lookups it has already abandoned.
+* Set ``fetch_redirect`` on the first lookup after a flush, and on the first
+  lookup after any prediction whose ``pred_target`` is not the next sequential
+  block (a taken branch, or a not-taken branch below slot 7). Without it the
+  block treats the new path as off-path and does not train its history from
+  it.
+* ``fetch_ready`` is low in the cycle after every flush. A lookup that was
+  accepted in the flush cycle itself is dropped and must be offered again.
+* ``fetch_ready`` also falls while 63 IDs are outstanding, which happens only
+  when retire stops sending beats.
+
+
+Retire and execute obligations
+------------------------------
+
+* Send one commit beat for every retired ID, in program order, with
+  ``commit_branch`` at 0 when the block ends without a branch. A beat also
+  frees every older ID, including those of lookups that fetch abandoned.
+* Return ``pred_meta`` unchanged as ``commit_meta``. The main tables are
+  written from it and from the beat's fields, with no read.
+* ``commit_ready`` is low only during reset and the initialisation pass.
+* ``flush_id`` must name an outstanding ID or the most recently committed one.
+* Send at most one execute resolution for each branch, only for IDs that are
+  outstanding, and never one for a squashed ID after the cycle of its flush.
+  The block cannot tell such a late resolution from one for the lookup that
+  reused the ID.
+
+
+Sensor
+------
+
+* ``VDD_SNS`` is the sensor's own supply at core voltage. It comes from
+  dedicated M9 straps over the sensor, in the west channel of the block at mid
+  height, and no standard cell is connected to it. The chip grid must bring
+  ``VDD_SNS`` to those straps from a source shared with no standard cell.
+* ``droop_alert`` is the sensor's alert through one buffer, with no register,
+  and reaches the port within 120 ps of the sensor pin. It is meant for the
+  core's clock stretcher, which takes it without a clock, so it has no hold
+  requirement.
+* The trim comes from the ``TRIM`` register (0x80 after an AXI reset). The
+  block counts alert edges in ``ALERTS`` and keeps a sticky ``STATUS``
+  bit for software.
+
+
+Power
+-----
+
+* Supplies ``VDD``, ``VSS`` and ``VDD_SNS`` are pins on M9. The VDD and VSS
+  straps are 1.6 um wide on an 8 um pitch across the whole block, and the chip
+  grid should meet them along their length.
+* Static IR drop inside the block is at most 2% on each rail, measured from
+  those pins, which is 14.0 mV at the typical 0.70 V. The chip grid's own drop
+  comes on top, so its share must be planned separately.
+* At 0.70 V the block draws about 70 mA on VDD (an estimate, of which 48.6 mA
+  are the 17 SRAMs at 2.0 mW each) and 0.571 mA on ``VDD_SNS`` (0.4 mW).
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final routed block and writes them
+to ``build/handoff/``:
+
+=================  ===========================================================
+view               contents
+=================  ===========================================================
+GDS                layout, with the SRAM and sensor outlines to be merged
+LEF                abstract with pins, obstructions and supply pins
+Liberty            timing models at SS, TT and FF, one corner a session
+netlist            final Verilog netlist with the scan chains
+SPEF               parasitics extracted from the routed block
+SDC                the block's functional constraints
+=================  ===========================================================
+
+The timing views rest on the SRAM's typical-only model, so their figures are
+estimates until a characterised SRAM view replaces it. The Liberty views are
+written without a driving cell on the clock port, so the chip's own clock
+buffer is not counted twice. The sensor's own LEF and Liberty views are in
+the repository beside the block's.

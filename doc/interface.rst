@@ -1,0 +1,709 @@
+elaeagnus-bpu interface
+=======================
+
+``bpu`` has six interfaces: fetch and prediction on the north edge, execute,
+commit and flush on the south edge, and AXI4-Lite control with the sensor
+alert on the west edge. Scan sits on the east edge. Everything except the AXI
+port and the alert is sampled and driven on the rising edge of ``clk``.
+
+Cycle k runs from one rising ``clk`` edge to the next, and "the edge ending
+k" closes it. A transfer happens at an edge where its valid and ready were
+both high in the cycle that edge ends. The table encodings, the metadata
+layout and the prediction rules are in the design plan (``spec.rst``), which
+this document cites by section title.
+
+
+Ports
+-----
+
+Budgets are external delays from the mean clock arrival at the port
+registers, as the specification's I/O budgets give them: 40% of ``clk`` for
+fetch in, 45% for fetch and prediction out, 50% for execute, 55% for commit
+and flush, and 40% of ``axi_clk`` for AXI4-Lite. The scan ports take 40% of
+the 10 ns shift period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 14 46
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget (ps)
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.176 ns (10 ns in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - 1176 max
+     - core reset, asynchronous, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - none
+     - 1176 max
+     - AXI reset, asynchronous, active low
+   * - ``fetch_valid``
+     - in
+     - 1
+     - clk
+     - 470.4
+     - lookup request
+   * - ``fetch_addr``
+     - in
+     - 48
+     - clk
+     - 470.4
+     - fetch address: [47:5] block address, [4:2] fetch offset, [1:0] ignored
+   * - ``fetch_redirect``
+     - in
+     - 1
+     - clk
+     - 470.4
+     - this lookup starts a new path
+   * - ``fetch_ready``
+     - out
+     - 1
+     - clk
+     - 529.2
+     - a lookup can be accepted (registered)
+   * - ``pred_valid``
+     - out
+     - 1
+     - clk
+     - 529.2
+     - a prediction is delivered in this cycle
+   * - ``pred_taken``
+     - out
+     - 1
+     - clk
+     - 529.2
+     - the predicted branch is taken
+   * - ``pred_slot``
+     - out
+     - 3
+     - clk
+     - 529.2
+     - slot of the predicted branch, 7 when none is known
+   * - ``pred_target``
+     - out
+     - 48
+     - clk
+     - 529.2
+     - next fetch address, bits [1:0] zero
+   * - ``pred_id``
+     - out
+     - 6
+     - clk
+     - 529.2
+     - ID of the lookup
+   * - ``pred_meta``
+     - out
+     - 64
+     - clk
+     - 529.2
+     - metadata, to be returned at commit
+   * - ``exe_valid``
+     - in
+     - 1
+     - clk
+     - 588.0
+     - a branch resolution (no ready)
+   * - ``exe_id``
+     - in
+     - 6
+     - clk
+     - 588.0
+     - ID of the prediction that covered the branch
+   * - ``exe_addr``
+     - in
+     - 43
+     - clk
+     - 588.0
+     - block address of the branch (fetch address [47:5])
+   * - ``exe_slot``
+     - in
+     - 3
+     - clk
+     - 588.0
+     - slot of the branch
+   * - ``exe_cond``
+     - in
+     - 1
+     - clk
+     - 588.0
+     - the branch is conditional
+   * - ``exe_taken``
+     - in
+     - 1
+     - clk
+     - 588.0
+     - resolved direction
+   * - ``exe_target``
+     - in
+     - 48
+     - clk
+     - 588.0
+     - resolved target, bits [1:0] ignored
+   * - ``commit_valid``
+     - in
+     - 1
+     - clk
+     - 646.8
+     - a retired ID
+   * - ``commit_id``
+     - in
+     - 6
+     - clk
+     - 646.8
+     - the retired ID
+   * - ``commit_addr``
+     - in
+     - 43
+     - clk
+     - 646.8
+     - block address of the retired branch
+   * - ``commit_slot``
+     - in
+     - 3
+     - clk
+     - 646.8
+     - slot of the retired branch
+   * - ``commit_cond``
+     - in
+     - 1
+     - clk
+     - 646.8
+     - the branch is conditional
+   * - ``commit_taken``
+     - in
+     - 1
+     - clk
+     - 646.8
+     - its direction
+   * - ``commit_target``
+     - in
+     - 48
+     - clk
+     - 646.8
+     - its target
+   * - ``commit_meta``
+     - in
+     - 64
+     - clk
+     - 646.8
+     - the ``pred_meta`` of this ID, unchanged
+   * - ``commit_branch``
+     - in
+     - 1
+     - clk
+     - 646.8
+     - 0: the beat only frees IDs and writes nothing
+   * - ``commit_ready``
+     - out
+     - 1
+     - clk
+     - 646.8
+     - a beat can be accepted (registered)
+   * - ``flush_valid``
+     - in
+     - 1
+     - clk
+     - 646.8
+     - squash everything after ``flush_id`` and ``flush_slot`` (no ready)
+   * - ``flush_id``
+     - in
+     - 6
+     - clk
+     - 646.8
+     - ID of the mispredicted branch
+   * - ``flush_slot``
+     - in
+     - 3
+     - clk
+     - 646.8
+     - its slot
+   * - ``flush_taken``
+     - in
+     - 1
+     - clk
+     - 646.8
+     - its resolved direction, shifted into the history
+   * - ``s_axi_awvalid``, ``s_axi_awready`` (out)
+     - in
+     - 1
+     - axi_clk
+     - 940.8
+     - write address handshake
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - axi_clk
+     - 940.8
+     - write byte address
+   * - ``s_axi_awprot``
+     - in
+     - 3
+     - axi_clk
+     - 940.8
+     - ignored
+   * - ``s_axi_wvalid``, ``s_axi_wready`` (out)
+     - in
+     - 1
+     - axi_clk
+     - 940.8
+     - write data handshake
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - axi_clk
+     - 940.8
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - axi_clk
+     - 940.8
+     - byte strobes
+   * - ``s_axi_bvalid`` (out), ``s_axi_bready``
+     - out
+     - 1
+     - axi_clk
+     - 940.8
+     - write response handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - axi_clk
+     - 940.8
+     - OKAY (00) or SLVERR (10)
+   * - ``s_axi_arvalid``, ``s_axi_arready`` (out)
+     - in
+     - 1
+     - axi_clk
+     - 940.8
+     - read address handshake
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - axi_clk
+     - 940.8
+     - read byte address
+   * - ``s_axi_arprot``
+     - in
+     - 3
+     - axi_clk
+     - 940.8
+     - ignored
+   * - ``s_axi_rvalid`` (out), ``s_axi_rready``
+     - out
+     - 1
+     - axi_clk
+     - 940.8
+     - read data handshake
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - axi_clk
+     - 940.8
+     - read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - axi_clk
+     - 940.8
+     - OKAY (00) or SLVERR (10)
+   * - ``s_axi_phase``
+     - out
+     - 1
+     - clk
+     - 470.4
+     - 1 in each ``clk`` cycle that ends with an ``axi_clk`` edge
+   * - ``droop_alert``
+     - out
+     - 1
+     - none
+     - 120 from the sensor pin
+     - sensor alert, unregistered, for the core's clock stretcher
+   * - ``scan_en``
+     - in
+     - 1
+     - clk (shift)
+     - 4000
+     - scan shift enable, 0 in functional use
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     -
+     - test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - clk (shift)
+     - 4000
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - 4000 (470.4 in func)
+     - chain outputs
+
+The AXI handshake rows list the ready or valid that the block drives beside
+the one it receives. The resets are bounded at one ``clk`` period to the first
+synchroniser stage, with no hold requirement. The supplies ``VDD``, ``VSS`` and
+``VDD_SNS`` are M9 pins, described in ``integration.rst``.
+
+
+Lookup and prediction
+---------------------
+
+A lookup transfers at an edge where ``fetch_valid`` and ``fetch_ready`` are
+both high. ``fetch_ready`` is registered and does not look at ``fetch_valid``.
+Fetch may change or withdraw a request that has not transferred.
+
+``fetch_ready`` is high in cycle k exactly when all of these hold:
+
+* the core is out of reset and the initialisation pass is done
+* no flush was accepted at the edge ending k-1
+* fewer than 63 IDs are outstanding after the updates at the edge ending k-1.
+
+Outstanding IDs are those from the oldest unretired ID up to the last one
+handed out, ``(next - oldest) mod 64``. At most 63 may be outstanding.
+
+The lookup accepted at the edge ending cycle n takes ID ``next``, and ``next``
+steps by one modulo 64. ``next`` is 0 after a core reset and ``flush_id + 1``
+after a flush. Its prediction is at the ports in cycle n+5 with ``pred_valid``
+high and ``pred_id`` equal to that ID, unless a flush reaches the port in one
+of the cycles n to n+4 or a core reset intervenes. A stream of one lookup a
+cycle therefore gives one prediction a cycle.
+
+The ``pred_*`` outputs are registered, reset to 0, and keep their last value
+while ``pred_valid`` is low. ``pred_slot``, ``pred_taken``, ``pred_target`` and
+``pred_meta`` follow the rules in the design plan's sections Lookup pipeline
+and Metadata. In short, the prediction describes the first branch known at or
+after the fetch offset, and ``pred_target`` is the branch target when taken,
+the next slot of the same block when a known branch below slot 7 is not
+taken, and the next block otherwise.
+
+Paths and history
+~~~~~~~~~~~~~~~~~
+
+Only on-path lookups update the global history (design plan, On-path test and
+history). Fetch sets ``fetch_redirect`` on:
+
+* the first lookup after a flush
+* the first lookup that follows a prediction whose ``pred_target`` is not the
+  next sequential block ``{B+1, 5'b0}`` (a taken branch, or a known branch
+  below slot 7 that is not taken).
+
+Lookups after such a prediction and before the redirect are off-path. They
+still get a prediction, which fetch discards, and they leave the history
+alone. Their IDs are freed by the next commit beat or flush that covers them.
+
+
+Execute
+-------
+
+An execute resolution is one cycle of ``exe_valid``. There is no ready. At
+most one resolution arrives a cycle, in any order of IDs, for a branch of an
+ID whose prediction was delivered and that is neither committed nor squashed.
+Resolutions are ignored while the core is in reset or initialising.
+
+A resolution changes nothing at the ports directly. It may fill the shadow BTB
+or write the shadow buffer (design plan, Speculative state), which lookups
+see from the search cycle e+3 on, e being the cycle of the resolution at the
+port. The block expects one resolution a branch. A second one for the same ID
+and slot overwrites the first.
+
+Retire must never send a resolution for a squashed ID after the flush cycle,
+because the ID may already belong to a new lookup.
+
+
+Commit
+------
+
+A beat transfers at an edge where ``commit_valid`` and ``commit_ready`` are
+both high. ``commit_ready`` is registered and high whenever the core is out of
+reset and the initialisation pass is done, so commit sees no other
+back-pressure.
+
+Retire sends one beat for every retired ID, in program order, whether or not
+its block holds a branch. ``commit_meta`` is the ``pred_meta`` of that ID,
+unchanged. A beat frees its ID and every older outstanding ID, which also
+frees the IDs of lookups that fetch discarded. With ``commit_branch`` at 1 the
+beat describes the branch that ended the block (the predicted one, or an
+unknown one that caused a flush), and the block writes the main tables from
+it (design plan, Commit write set). With ``commit_branch`` at 0 it writes
+nothing.
+
+For a beat accepted at the edge ending c, the macros write at the edge ending
+c+2. Lookups whose read edge (the edge ending their n+2) is c+3 or later read
+the new words.
+
+
+Flush
+-----
+
+A flush is one cycle of ``flush_valid``. There is no ready. It is ignored while
+the core is in reset or initialising. ``flush_id`` must name an outstanding ID
+or the most recently committed one, and ``flush_slot`` and ``flush_taken`` give
+the slot and resolved direction of the branch that mispredicted.
+
+For a flush at the port in cycle f:
+
+* Every lookup accepted at the edges ending f-4 to f is dropped and gets no
+  prediction, so ``pred_valid`` is low in cycles f+1 to f+6 at least.
+* ``fetch_ready`` is low in cycle f+1, and lookups accepted from the edge
+  ending f+2 on are kept and numbered from ``flush_id + 1``.
+* At the edge ending f+1, every ID after ``flush_id`` is freed with its
+  unretired shadow entries, and so are the unretired entries of ``flush_id``
+  above ``flush_slot``.
+  The history is restored from the checkpoint of ``flush_id`` with
+  ``flush_taken`` shifted in.
+
+The prediction at the ports in cycle f itself is still delivered, and fetch
+discards it if its ID is after ``flush_id``.
+
+
+AXI4-Lite
+---------
+
+``axi_clk`` is ``clk`` divided by two inside the block, and its rising edges
+are the ``clk`` edges that end a cycle in which ``s_axi_phase`` is 1. The master
+must launch and sample ``s_axi_*`` only at those edges, for instance by
+running on ``clk`` with ``s_axi_phase`` as its enable. The phase is cleared
+when both resets are asserted together, so the master must follow
+``s_axi_phase`` after every reset rather than keep its own count.
+
+In the rest of this section "edge" means an ``axi_clk`` edge.
+
+* The write address and the write data transfer independently, in either
+  order or together. ``s_axi_awready`` is high while the AXI domain is out of
+  reset and holds no write address, and ``s_axi_wready`` likewise for write
+  data.
+* At the first edge at which both are held and ``s_axi_bvalid`` is low, the
+  write takes effect and ``s_axi_bvalid`` rises with ``s_axi_bresp``. The
+  address and data are held until the response transfers, so one write is in
+  progress at a time.
+* ``s_axi_arready`` is high while the AXI domain is out of reset and
+  ``s_axi_rvalid`` is low. At the edge at which a read address transfers, the
+  register is read, and ``s_axi_rvalid`` rises with ``s_axi_rdata`` and
+  ``s_axi_rresp``. ``s_axi_rvalid`` falls at the edge at which the data
+  transfers.
+* Address bits [1:0] are ignored. Word addresses above 0x020 are unmapped. A
+  read there returns SLVERR with data 0, and a write there returns SLVERR and
+  has no effect. ``awprot`` and ``arprot`` are ignored.
+* A write updates only the fields in byte lanes whose ``s_axi_wstrb`` bit is
+  set. A write to a read-only register returns OKAY and has no effect.
+* ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` reset to 0 and keep
+  their last value.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 14 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4250_5501
+     - constant
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0003
+     - [0] predict_en, [1] shadow_en (byte lane 0)
+   * - 0x008
+     - STATUS
+     - RO, [31] W1C
+     - see fields
+     - [0] init_busy, [1] core_reset, [13:8] outstanding IDs, [21:16] shadow
+       buffer entries in use, [28:24] shadow BTB entries in use, [31]
+       alert_seen (set by the alert, cleared by writing 1 in byte lane 3)
+   * - 0x00C
+     - TRIM
+     - RW
+     - 0x0000_0080
+     - [7:0] sensor trim (byte lane 0)
+   * - 0x010
+     - LOOKUPS
+     - RO
+     - 0
+     - accepted lookups
+   * - 0x014
+     - TAKEN
+     - RO
+     - 0
+     - predictions delivered with ``pred_taken``
+   * - 0x018
+     - COMMITS
+     - RO
+     - 0
+     - accepted beats with ``commit_branch``
+   * - 0x01C
+     - FLUSHES
+     - RO
+     - 0
+     - accepted flushes
+   * - 0x020
+     - ALERTS
+     - RO
+     - 0
+     - rising edges of the sensor alert
+
+The counters are 32 bits and wrap. They, ``STATUS`` and the alert edge
+detector live in the ``clk`` domain and are reset by the core reset. The
+counters read 0 while the core is in reset. A read returns the value as it
+stands in the ``clk`` cycle that ends with the read's edge.
+
+``CTRL`` and ``TRIM`` live in the AXI domain. ``predict_en`` at 0 makes every
+prediction not taken at slot 7 with no known branch. ``shadow_en`` at 0 stops
+the shadow searches and the shadow writes at execute. A new value acts on
+every lookup whose n+4 (``predict_en``) or n+2 (``shadow_en``) cycle follows
+the edge at which the write takes effect, and on every resolution whose e+1
+cycle follows it. The sensor compares against a new ``TRIM`` from
+the next ``clk`` edge on.
+
+
+Resets
+------
+
+Each reset passes two flops of its own domain. Its effect starts and ends at
+fixed edges after it is sampled, and the ports of that domain accept nothing
+while it acts.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Let edge a be the first ``clk`` edge that samples ``rst_n`` low. The core
+  reset acts from the cycle that edge a+1 begins. ``fetch_ready`` and
+  ``commit_ready`` are low from then on, resolutions and flushes are ignored,
+  and after edge a+2 every ``clk`` register holds its reset value (history,
+  IDs, records, shadow structures, prediction registers, counters,
+  ``alert_seen``).
+* A lookup accepted at edge a+1 gets no prediction. A macro write already in
+  the write registers still lands. The macros otherwise keep their contents
+  until the initialisation pass.
+* The AXI port keeps working. ``CTRL`` and ``TRIM`` keep their values,
+  ``STATUS.core_reset`` reads 1 and the counters read 0.
+* Let edge b be the first edge that samples ``rst_n`` high. The cycle that edge
+  b+1 begins is the first out of reset. The initialisation pass writes zero,
+  with a full mask, to word k of all 17 macros at edge b+2+k for k from 0 to
+  127, and ``STATUS.init_busy`` reads 1 until word 127 is written.
+* ``fetch_ready`` and ``commit_ready`` are high from the cycle that edge b+129
+  begins, so the first lookup or beat can transfer at edge b+130. Flushes and
+  resolutions are accepted from that cycle too.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+* Let edge A be the first ``axi_clk`` edge that samples ``axi_rst_n`` low. The
+  AXI reset acts from the ``axi_clk`` cycle that edge A+1 begins.
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from then
+  on, a held address or data is dropped, ``s_axi_bvalid`` and ``s_axi_rvalid``
+  fall, and ``CTRL`` and ``TRIM`` return to 0x3 and 0x80.
+* The core keeps predicting, with ``predict_en`` and ``shadow_en`` at 1 and the
+  sensor trim at 0x80. The ``clk``-domain counters and ``STATUS`` are not
+  affected, and ``axi_clk`` keeps running.
+* Let edge B be the first ``axi_clk`` edge that samples ``axi_rst_n`` high. The
+  ``axi_clk`` cycle that edge B+1 begins is the first out of reset, and the
+  three ready outputs are high in it, so an access can transfer at edge B+2.
+
+Both resets
+~~~~~~~~~~~
+
+When both resets are seen asserted together, the divider is cleared at the
+next ``clk`` edge. ``s_axi_phase`` is 0 in the cycle after that edge and then
+alternates, so the first ``axi_clk`` edge after the clear ends the second cycle
+after it. The two resets may then be released in either order, and each
+follows the rules above.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - A lookup reads a macro word at the edge at which a commit writes it
+     - The lookup reads the old word. If the commit retired a shadow entry for
+       that word, the lookup still finds it, since the entry is freed at the
+       same edge. Lookups reading at later edges get the new word.
+   * - A lookup searches a shadow key in the cycle in which a resolution writes it
+     - The search sees the state before the write. Lookups whose search cycle
+       is e+3 or later see the write.
+   * - An execute resolution and a flush in the same cycle
+     - A resolution that the flush squashes (ID after ``flush_id``, or
+       ``flush_id`` with a slot above ``flush_slot``) is ignored. Others
+       proceed.
+   * - A resolution one cycle before a flush
+     - Ignored if the flush squashes it.
+   * - A resolution one cycle after a flush, for a squashed ID
+     - Ignored, because the ID is no longer live. Retire must not send one
+       later than that.
+   * - A resolution two or more cycles before a flush that squashes it
+     - It is written, and the flush frees it at the edge ending f+1.
+   * - A commit and a flush naming the same ID in one cycle
+     - Both apply. The commit frees IDs up to ``commit_id`` and marks their
+       shadow entries retired, and its writes land at the edge ending c+2.
+       The flush frees every ID after it and the unretired entries of that ID
+       above ``flush_slot``. An entry that both touch is freed. No ID is
+       outstanding afterwards.
+   * - A flush naming the last committed ID while 63 IDs are outstanding
+     - All 63 IDs and their unretired shadow entries are freed, ``next``
+       becomes ``flush_id + 1``, and the history is the checkpoint of
+       ``flush_id`` with ``flush_taken`` shifted in. ``fetch_ready`` is low in
+       f+1 and high from f+2.
+   * - A lookup with ``fetch_redirect`` offered in the cycle after
+       ``flush_valid``
+     - It is not accepted, because ``fetch_ready`` is low. It transfers from
+       the edge ending f+2 and starts the new path. A lookup accepted at the
+       edge ending f itself is dropped, and fetch must offer it again.
+   * - A lookup and a commit beat transferring at one edge
+     - Both count. ``fetch_ready`` in the next cycle reflects the outstanding
+       IDs after both, so it falls in exactly the cycle in which 63 are
+       reached.
+   * - A resolution in the cycle before the commit beat of its ID
+     - The shadow entry is written as retired and freed one edge later,
+       together with the commit's macro write.
+   * - A resolution in the same cycle as, or after, the commit of its ID
+     - Ignored.
+   * - A resolution for an ID that is not live
+     - Ignored.
+   * - A resolution that finds its shadow structure full
+     - The youngest unretired entry is replaced if it is younger than the
+       resolution. Otherwise the resolution is dropped, and lookups fall back
+       to the main tables for that branch.
+   * - A resolution whose key is held by an older unretired entry
+     - Dropped. The older entry is kept.
+   * - A flush or a resolution during the initialisation pass
+     - Ignored. Lookups and beats cannot transfer, since both readies are low.
+   * - An AXI read and an AXI write of one register at one edge
+     - The read returns the old value. Two writes cannot meet, since one write
+       is in progress at a time.
+   * - The write address and write data of one write
+     - The order is free.
+   * - A sensor alert and a write of 1 to ``STATUS[31]`` at one ``clk`` edge
+     - ``alert_seen`` stays set.
+   * - Resolutions for different IDs, and commit beats against resolutions of
+       other IDs
+     - The order is free.

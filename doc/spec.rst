@@ -1,0 +1,739 @@
+elaeagnus-bpu design plan
+=========================
+
+elaeagnus-bpu is the retire-gated branch predictor of our server core. The top
+module ``bpu`` is one flat ASAP7 block of about 50,000 standard cells, 17
+``fakeregfile_128x64`` SRAM macros and one droop sensor macro, clocked at
+850 MHz (1.176 ns) at SS, 0.63 V and 100 C. It accepts one fetch address a
+cycle and returns one prediction for its 32-byte fetch block five cycles later.
+
+The main tables live in the SRAMs and are written only when a branch retires,
+from metadata that travelled with the branch. Everything speculative (global
+history, per-branch records, a shadow BTB and a shadow buffer of counter
+updates) lives in flops and is squashed by a flush, so wrong-path execution
+never trains state that outlives it.
+
+The ports, the protocols, the registers and the outcome of every collision
+between requests are specified in ``interface.rst``. This plan covers what
+stands behind them.
+
+
+Function
+--------
+
+Each lookup carries a 48-bit fetch address. Bits [47:5] are the block address
+``B`` (43 bits), bits [4:2] the fetch offset and bits [1:0] are ignored. The
+block holds eight 4-byte slots.
+
+A lookup reads every main table and both shadow structures in parallel. The
+prediction describes exactly one branch: the first branch known to the BTB or
+the shadow BTB at or after the fetch offset, taken or not. With no known
+branch the prediction is not taken at slot 7. The prediction carries the next
+fetch address, a 6-bit ID and 64 bits of metadata. One ID and one metadata
+record therefore belong to exactly one branch.
+
+We use these tables:
+
+* a TAGE direction predictor, made of a bimodal base table and four tagged
+  tables T1 to T4 indexed with 5, 12, 27 and 64 bits of folded global history
+* a BTB of 256 sets by 4 ways
+* a 16-entry fully associative shadow BTB, filled at execute
+* a shadow buffer of ``SHADOW_DEPTH`` speculative counter updates, filled at
+  execute (32 entries, and 24 to 40 are accepted after trial synthesis)
+* a per-ID record of 64 entries holding the history checkpoint and the
+  metadata of each outstanding ID
+
+Retirement sends one commit beat for every retired ID. The beat returns the
+metadata, so each main-table write is formed without reading the tables.
+
+
+Tables and encodings
+--------------------
+
+Hashing
+~~~~~~~
+
+``H[63:0]`` is the speculative global history with ``H[0]`` the newest
+outcome. ``fold(L, W)`` cuts ``H[L-1:0]`` into W-bit chunks (chunk k is
+``H[kW+W-1:kW]``, the last one padded with zeros) and XORs the chunks.
+History lengths are L1 = 5, L2 = 12, L3 = 27 and L4 = 64.
+
+=================  ================================================================
+value              definition
+=================  ================================================================
+tagged index       ``idx_t = B[6:0] ^ B[13:7] ^ fold(L_t, 7)`` (7 bits)
+tagged tag         ``tag_t = B[8:0] ^ B[17:9] ^ fold(L_t, 9) ^ {fold(L_t, 8), 1'b0}``
+base index         ``bidx = B[8:0]``
+BTB set            ``set = B[7:0]``
+BTB tag            ``btag = B[20:8] ^ B[33:21] ^ {4'b0, B[42:34]}`` (13 bits)
+=================  ================================================================
+
+Tagged tables
+~~~~~~~~~~~~~
+
+Each tagged table is two macros read at the same word ``idx_t``. The ``lo``
+macro holds slots 0 to 3 and the ``hi`` macro slots 4 to 7, so a lookup gets
+one 14-bit entry per slot. Slot ``s`` is entry ``j = s[1:0]`` at word bits
+[14j+13:14j]. Bits [63:56] are never written (mask 0) and their read data is
+ignored.
+
+=========  ==========================================
+bits       field
+=========  ==========================================
+[13:5]     tag (9 bits)
+[4:2]      counter (3 bits, taken when at least 4)
+[1:0]      useful (2 bits)
+=========  ==========================================
+
+Base table
+~~~~~~~~~~
+
+One macro holds 2-bit counters (taken when at least 2) for 8 slots of 4
+blocks a word. The word is ``bidx[8:2]``, and the counter of slot ``s`` lies
+at bits [2p+1:2p] with ``p = 8 * bidx[1:0] + s``.
+
+BTB
+~~~
+
+Way ``w`` lives in macro ``btb{w}_lo`` for ``set[7] = 0`` and ``btb{w}_hi``
+for ``set[7] = 1``, at word ``set[6:0]``. Only the addressed half of each way
+is read.
+
+=========  ============================================
+bits       field
+=========  ============================================
+[63]       valid
+[62]       conditional
+[61:59]    slot
+[58:46]    ``btag``
+[45:0]     target[47:2]
+=========  ============================================
+
+A way hits when it is valid, its tag equals ``btag`` and its slot is at or
+after the fetch offset. The main winner is the hit with the lowest slot, ties
+going to the lowest way. With no hit the victim way is the lowest invalid way,
+else ``btag[1:0]``.
+
+Macros
+~~~~~~
+
+All 17 macros are instances of ``bpu_sram_128x64`` directly in ``bpu``:
+``u_sram_tage1_lo`` to ``u_sram_tage4_hi``, ``u_sram_base`` and
+``u_sram_btb0_lo`` to ``u_sram_btb3_hi``. Both macro clocks are ``clk``. A read
+is synchronous and its data holds while ``ren_in`` is low. A write is masked
+(``mem = (mem & ~wmask) | (wdata & wmask)``). A read and a write of one word at
+one edge return the old word. We wrote the behavioural model of the macro
+ourselves, because the kit ships none with matching pins.
+
+Metadata
+~~~~~~~~
+
+The 64 bits of ``pred_meta`` are stored in the per-ID record and return as
+``commit_meta``. When no branch is known, every field describes slot 7.
+
+=========  ====================================================================
+bits       field
+=========  ====================================================================
+[2:0]      slot (equal to ``pred_slot``)
+[3]        known: a branch is known at the slot (main BTB or shadow BTB)
+[4]        main_hit: the main BTB hits at the predicted slot, whether or not
+           the shadow BTB also does
+[6:5]      way: the main winner's way when main_hit, else the victim way
+[7]        shadow_btb: the predicted branch came from the shadow BTB
+[8]        taken (equal to ``pred_taken``)
+[9]        conditional (0 when not known)
+[12:10]    provider table (0 for the base table, 1 to 4)
+[19:13]    provider index (0 for the base table)
+[28:20]    provider tag (0 for the base table)
+[31:29]    provider counter as used (a base counter sits in [30:29])
+[33:32]    provider useful bits (0 for the base table)
+[34]       alternate prediction
+[37:35]    allocation table (0 for none)
+[44:38]    allocation index (0 for none)
+[53:45]    allocation tag (0 for none)
+[55:54]    base counter as used at the slot
+[56]       shadow_ctr: the provider counter came from the shadow buffer
+[59:57]    fetch offset of the lookup
+[60]       on-path flag of the lookup
+[63:61]    alternate table
+=========  ====================================================================
+
+
+Lookup pipeline
+---------------
+
+Cycle ``n`` is the cycle whose ending edge accepts the lookup. The lookup
+takes ID ``next`` at that edge and its prediction is at the ports in cycle
+``n+5``, the fetch unit's bubble budget.
+
+=======  =======================================================================
+cycle    work
+=======  =======================================================================
+n        port to the accept register (address, redirect flag, ID)
+n+1      ``idx_t`` and ``tag_t`` for T1 to T4 from ``H`` as it stands in n+1,
+         ``bidx``, ``set`` and ``btag``, into index registers replicated beside
+         each macro group
+n+2      index registers to the read pins of the 8 tagged macros, the base and
+         the 4 BTB macros of the addressed half, and the shadow BTB and shadow
+         buffer searched with their results registered
+n+3      macro read data to tag compares, per-slot provider, alternate and
+         allocation choice, shadow counter override and BTB way hits, with the
+         results registered beside the macro channels
+n+4      first known branch, direction, target, metadata, on-path test,
+         history update, checkpoint and record write, output registers
+n+5      prediction at the ports
+=======  =======================================================================
+
+Per slot, the provider is the highest tagged table whose tag matches, else the
+base table. The alternate is the next lower matching table, else the base
+table. The allocation candidate is the lowest table above the provider whose
+entry at that slot has useful bits 0, or none. A counter found in the shadow
+buffer for the same table, index and slot replaces the macro's counter.
+
+At n+4 the main BTB winner and the shadow BTB winner compete. The lower slot
+wins, and the shadow BTB wins a tie. The prediction is taken when a branch is
+known and either it is unconditional or its direction counter says taken.
+``pred_target`` is the branch target when taken, ``{B, s+1, 2'b00}`` when a
+branch is known at slot ``s`` below 7 and not taken, and ``{B+1, 5'b0}``
+otherwise. With ``CTRL.predict_en`` at 0 no branch is known and every
+prediction is not taken at slot 7.
+
+On-path test and history
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only on-path lookups update the history. The test keeps a mode (START, EXPECT
+or WAIT) and an expected address ``N[47:2]``. At n+4 a lookup is on-path when
+it carries ``fetch_redirect``, when the mode is START, or when the mode is
+EXPECT and its address bits [47:2] equal ``N``.
+
+* An on-path lookup shifts its taken bit into ``H``. If its next address is
+  the next sequential block the mode becomes EXPECT with ``N`` set to that
+  address. Otherwise the mode becomes WAIT, and lookups stay off-path until one
+  arrives with ``fetch_redirect``.
+* An off-path lookup leaves ``H`` alone. It turns EXPECT into WAIT and leaves
+  the other modes unchanged.
+* Reset sets START and ``H = 0``. A flush sets WAIT.
+
+Every lookup, on-path or not, writes its checkpoint with ``H`` as it stands in
+n+4, before its own bit, so the checkpoint holds every older prediction.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+Every register-to-register stage works against the same fixed terms. The
+flop figures are SDFHx1 (RVT) at SS with a 20 ps clock slew and about 4 fF of
+load. The macro figures come from its abstract, typical-only view, so they
+and the stages that use them are estimates.
+
+==============================================  ========
+fixed term                                      ps
+==============================================  ========
+period                                          1176
+setup uncertainty                               35
+clock OCV, 5% of 350 ps at launch and capture   35
+flop clock to QN, 100 ps plus 5%                105
+flop setup                                      40
+macro clock to read data, 218 ps plus 10%       240
+macro address setup, 50 ps plus 10%             55
+macro clock pin ahead of the flops              50
+==============================================  ========
+
+==========  =====================================================  =========
+stage       path                                                   left (ps)
+==========  =====================================================  =========
+n+1         accept and history registers to index registers        961
+n+2         index registers to macro read pins (estimate)          896
+n+2         index registers to shadow search results               961
+n+3         macro read data to per-slot result registers           876
+            (estimate)
+n+4         result registers to output, history and record         961
+c+1         commit register to write registers                     961
+c+2         write registers to macro write pins (estimate)         896
+e1, e2      execute registers through record read and key match    961
+==========  =====================================================  =========
+
+"Left" is what remains for logic and wire after the fixed terms, at late
+derate. Stage n+3 gains 50 ps and stages n+2 and c+2 lose 50 ps because the
+macro clock pins are reached 50 ps ahead of the flops. The same advance covers
+most of the macro's 50 ps hold requirement, which would otherwise take about
+five hold buffers on each macro input. Stage n+2 is mostly wire (one copy of
+the index registers may drive the six macros of a channel, 100.8 um tall), and
+stage n+3 holds about six gate levels after the macro, so neither binds. The port stages are
+in the section on port budgets.
+
+
+Speculative state
+-----------------
+
+Per-ID records
+~~~~~~~~~~~~~~
+
+There are 64 records, one per ID, each with the 64-bit history checkpoint, the
+64-bit metadata and a live bit. An ID becomes live when its lookup is
+accepted. Its checkpoint and metadata are written at the end of n+4, through
+one clock gate per record. The records serve the execute port, which carries
+no metadata, and flush recovery. An ID stops being live when it is committed
+or flushed.
+
+Age is measured from the allocation pointer. An ID ``x`` is older than ``y``
+when ``(next - 1 - x) mod 64`` is larger than ``(next - 1 - y) mod 64``, with
+``next`` as it stands in that cycle.
+
+Shadow BTB
+~~~~~~~~~~
+
+Sixteen entries of valid, retired, ID, ``B``, slot, conditional and
+target[47:2]. A lookup's search in n+2 hits an entry with its block address
+and a slot at or after the fetch offset, retired entries included. The winner
+is the lowest slot. With ``CTRL.shadow_en`` at 0 the search never hits.
+
+An execute resolution fills it when the branch was taken and the prediction of
+its ID did not know a branch at that slot. The key is ``(B, slot)``.
+
+Shadow buffer
+~~~~~~~~~~~~~
+
+``SHADOW_DEPTH`` entries of valid, retired, ID, table, index (9 bits), slot
+and counter. A lookup's search in n+2 looks for each table and slot (40 keys)
+at the lookup's own index (``bidx`` for the base table). Each key has at most
+one entry, so the result is a found bit and a counter per key.
+
+An execute resolution writes it when the branch is conditional and was the
+predicted branch of its ID (metadata known, at the same slot). It records the
+provider table, the provider index (``B[8:0]`` for the base table), the slot
+and the provider counter moved one step toward the outcome (2 bits for the
+base table, 3 bits otherwise). The key is ``(table, index, slot)``.
+
+Replacement
+~~~~~~~~~~~
+
+Both shadow structures keep at most one entry per key and use the same rules
+when a resolution arrives:
+
+* When an entry with the key exists, an unretired entry older than the new
+  resolution is kept and the resolution is dropped. A younger entry, an entry
+  of the same ID or a retired entry is overwritten.
+* With no key match, the lowest-numbered free entry is taken.
+* With no key match and no free entry, the youngest unretired entry is
+  replaced when it is younger than the resolution. Otherwise the resolution is
+  dropped. Retired entries count as the oldest.
+
+An older entry survives every flush that a younger one survives, so keeping
+the older one is retire-safe, and a lookup finds one entry per key with no age
+search. A dropped resolution only means that lookups fall back to the main
+tables for that branch.
+
+Visibility
+~~~~~~~~~~
+
+A shadow write at the edge ending e+2 is seen by lookups whose search cycle
+(n+2) is e+3 or later. The commit of an ID marks its shadow entries retired.
+A retired entry still serves lookups and is skipped by flushes, and it is
+freed at the edge where the macro write of that commit lands. A lookup whose
+read edge is that same edge reads the old word and still finds the entry, and
+from the next edge on it reads the new word. No lookup therefore sees neither.
+
+
+Execute pipeline
+----------------
+
+======  ========================================================================
+cycle   work
+======  ========================================================================
+e       resolution at the port, registered at the edge ending e (ignored
+        during reset and the initialisation pass)
+e+1     record read (live bit, metadata) and the fill and write candidates,
+        dropped when the ID is not live or a flush registered at the edge
+        ending e squashes it
+e+2     dropped again when a flush registered at the edge ending e+1 squashes
+        it or the ID is no longer live, then key match, victim choice and
+        write at the edge ending e+2
+======  ========================================================================
+
+A flush squashes a resolution when its ID lies in the flush window, or equals
+``flush_id`` with a slot above ``flush_slot``. A write whose ID is retired by
+a commit at the same edge is written as retired, so it is freed one edge later
+together with that commit's macro write.
+
+
+Commit write set
+----------------
+
+A commit beat is registered at the edge ending c. In c+1 its IDs leave the
+record, its shadow entries are marked retired and its write set is formed
+from the beat alone and registered. The macros write at the edge ending c+2.
+With ``m`` the returned metadata, ``s`` the commit slot and ``at_slot`` true
+when ``m.known`` and ``m.slot == s``, a beat with ``commit_branch`` at 1 writes:
+
+1. Counter update, when the branch is conditional and ``at_slot``. For the
+   base table, ``sat2(m.base_ctr, taken)`` at its 2-bit position in word
+   ``commit_addr[8:2]``. For table ``t``, the entry ``{m.provider_tag,
+   sat3(m.provider_ctr, taken), u'}`` at index ``m.provider_index`` and slot
+   ``s`` (14-bit mask). ``u'`` moves one step toward agreement (up when the
+   provider was right, down when it was wrong) only when the alternate
+   prediction differed from the provider's, and saturates at 0 and 3.
+2. Allocation, when the branch is conditional, an allocation table is named,
+   and the branch was mispredicted (``at_slot``) or was taken although another
+   slot was predicted. The entry ``{m.alloc_tag, taken ? 4 : 3, 2'b00}`` goes
+   to ``m.alloc_table`` at ``m.alloc_index`` and slot ``s``.
+3. BTB fill, when the branch was taken and the main BTB did not already hold
+   it at that slot. The entry ``{1, cond, s, btag, target[47:2]}`` goes to set
+   ``commit_addr[7:0]``, way ``m.way``, with a full mask.
+
+``sat3`` and ``sat2`` step a 3-bit or 2-bit counter by one toward the outcome
+and saturate. The allocation table is always above the provider, so the
+writes of one beat land in different macros at one edge. A beat with
+``commit_branch`` at 0 writes nothing.
+
+
+IDs and flush
+-------------
+
+``next`` is the allocation pointer and ``oldest`` the first unretired ID.
+``(next - oldest) mod 64`` IDs are outstanding, and at most 63 may be, because
+at 64 the two pointers meet and a flush naming the last committed ID would
+free nothing.
+
+A flush registered at the edge ending f drops every lookup in flight, including
+the one accepted at that edge, and loads no prediction register. At the edge
+ending f+1:
+
+* every ID ``x`` with ``(x - flush_id - 1) mod 64 < (next - flush_id - 1) mod
+  64`` stops being live
+* every unretired shadow entry of such an ID, or of ``flush_id`` with a slot
+  above ``flush_slot``, is freed
+* ``next`` becomes ``flush_id + 1``
+* ``H`` becomes the checkpoint of ``flush_id`` shifted by one with
+  ``flush_taken`` as the new bit, and the mode becomes WAIT.
+
+A commit and a flush in one cycle both apply. An entry that the flush frees
+and the commit marks at the same edge is freed.
+
+
+Initialisation pass
+-------------------
+
+After the core reset ends, the block writes zero with a full mask to words 0
+to 127 of all 17 macros, one word a cycle. ``fetch_ready`` and
+``commit_ready`` stay low until the pass is done, and flush and execute
+resolutions are ignored. The exact cycles are in ``interface.rst``.
+
+
+Clocking
+--------
+
+* ``clk`` is the core clock, 1.176 ns in the functional mode (``func``) and
+  10 ns in scan shift (``shift``).
+* ``axi_clk`` is ``clk`` passed by a clock gate (``bpu_clock_gate`` in
+  ``bpu_clk_div``) whose enable is a phase flop that toggles every ``clk``
+  cycle. It rises on every second ``clk`` edge (2.352 ns) and is high for half
+  a ``clk`` period. The phase flop leaves the block as ``s_axi_phase``, so the
+  AXI master can find the ``axi_clk`` edges. ``axi_clk`` is a generated clock,
+  and the paths between the two clocks are synchronous and timed.
+* The divider is held by neither reset alone. It is cleared for one cycle on
+  the ``clk`` edge after both resets are first seen asserted together (the core
+  side from the ``clk`` synchroniser of ``rst_n``, the AXI side from a second
+  ``clk`` synchroniser of ``axi_rst_n``), and runs otherwise. An AXI reset alone
+  therefore never stops the clock of its own synchroniser, and a core reset
+  alone never stops the AXI port.
+* In ``scan_mode`` the gate's test enable holds it open, so the AXI flops shift
+  on ``clk``.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+=============================================  ===============
+sink                                           target
+=============================================  ===============
+flop and sensor clock pins                     at most 350 ps
+macro clock pins                               at most 300 ps
+AXI-domain flops, behind the divider           at most 420 ps
+skew within each domain                        at most 80 ps
+clock pin slew at the typical corner           at most 60 ps
+port registers, from the mean arrival          within 30 ps
+=============================================  ===============
+
+The macro model gives no internal insertion, so we assume 50 ps inside each
+macro and reach its pin by 300 ps, keeping the internal clock under the
+350 ps cap. This 50 ps is an estimate. The macro clock pins (25 fF each) are
+ungated sinks of the register tree, hung on it after the tree is built,
+and ``ren_in`` and ``wen_in`` stop their accesses. An ICGx1 in front of a macro
+pin would give 186 ps of delay and 370 ps of slew at SS. The fetch and decode
+neighbours are built to the same insertion, so paths across the north edge
+are budgeted as balanced.
+
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each passes a
+two-flop synchroniser (``bpu_sync``, no reset) in its own domain. They act
+synchronously, because the ASAP7 scan flops have no asynchronous reset. A core
+reset returns every ``clk`` register to reset and restarts the initialisation
+pass. An AXI reset returns the AXI registers to their reset values. What each
+reset alone does at the ports is in ``interface.rst``. In ``scan_mode`` the
+synchronisers are bypassed and the raw reset inputs act directly.
+
+
+DFT
+---
+
+* Every flop is an SDFH scan flop. The netlist's DFFHQN flops are swapped for
+  SDFH flops after the floorplan, and the chains are stitched by location after
+  the first global placement.
+* There are 16 chains of about 790 flops each (12,600 flops estimated), so one
+  load takes about 7.9 us at the 10 ns shift clock.
+* Each stage drives the next from QN, so each stage inverts. A bit shifted in
+  reaches ``scan_out`` after as many shifts as its chain has flops, complemented
+  when that number is odd.
+* The AXI-domain flops form the last part of their chains. A lockup latch
+  (DLLx1, open while its clock is low) sits between the last ``clk`` flop and
+  the first AXI flop, because the AXI flops are clocked up to 70 ps later in
+  shift mode.
+* No chain ends on the first stage of a synchroniser.
+* ``scan_en`` drives every scan enable and the test enable of every clock gate
+  except the divider's. It gets its own buffer tree.
+* ``scan_mode`` bypasses the reset synchronisers and opens the divider gate.
+
+
+Sensor
+------
+
+The power team's droop sensor ``droop_sensor`` (instance ``u_droop_sensor``)
+is a hard macro of 12 x 10 um. Its pins ``clk``, ``trim[7:0]`` and ``alert``
+sit on its west edge, its supply pins ``VDD_SNS`` and ``VSS`` are wide M5
+stripes, and it blocks M1 to M4. We write its LEF, its Liberty views (SS, TT
+and FF) and its model.
+
+* Its clock pin is a sink of the register tree.
+* ``trim`` comes from the ``TRIM`` register on ``axi_clk`` and is timed against
+  the sensor's ``clk`` pin.
+* ``alert`` is a clocked output of the sensor and reaches ``droop_alert``
+  through one buffer, with no register. The alert pin cannot start a timing
+  path, so the constraint bounds the path from ``u_droop_sensor/clk`` with
+  ``-ignore_clock_latency`` at 120 ps plus the view's clock-to-alert delay (40,
+  30 and 20 ps at SS, TT and FF). Our own script reports the pin-to-port delay
+  through ``u_droop_sensor/alert`` on the routed block.
+* No cell may sit within its 2 um ring, and it must lie within 25 um of the
+  tagged-table compare logic.
+
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core area is the area of every instance over 54% starting utilization,
+taken from the scan-swapped netlist at the floorplan. The die is 1.6 times as
+wide as it is tall and the core sits 2.16 um (eight rows) inside it. The core
+height is rounded to whole rows (0.27 um) and its width to whole sites
+(0.054 um). The figures below rest on an estimated cell area and on the macro
+abstract, so they are estimates until the first synthesis.
+
+====================================================  ==================
+quantity                                              value
+====================================================  ==================
+flops (records 8,256, shadow BTB 1,616, shadow         about 12,600
+buffer 832, pipeline and commit 1,600, AXI 300)
+flop area at 0.3645 um2 (SDFHx1)                      4,590 um2
+other cells, about 35,000 at 0.08 um2                 2,800 um2
+standard-cell area                                    about 7,400 um2
+macros, 17 x 280.9 um2 (8.36 x 33.6 um)               4,775 um2
+sensor, 12 x 10 um                                    120 um2
+core area, (7,400 + 4,775 + 120) / 0.54               22,770 um2
+core, width by height                                 192.1 x 118.5 um
+die, width by height                                  196.4 x 122.9 um
+====================================================  ==================
+
+Macros
+~~~~~~
+
+All pins of ``fakeregfile_128x64`` are on its west edge on M4, so each macro is
+placed R0 (pins west) or MY (pins east), and every pin edge faces a channel of
+logic. The macros stand in columns of three, 3 x 33.6 = 100.8 um tall, centred
+in the 118.5 um core (8.64 um below, 9.09 um above).
+
+On each side the outer two columns face each other across an 18 um channel,
+and the inner column stands back to back with the middle one and faces the
+core. The channel width is the larger of two needs: the sensor with its ring
+(12 + 2 x 2 = 16 um) must fit in the west channel, and rows of at least 14 um
+must remain between the 2 um macro row halos, because shorter rows beside a
+macro get no tap cells. The core between the inner columns is then
+192.1 - 6 x 8.36 - 2 x 18 = 105.9 um wide.
+
+The top row holds ``lo`` macros (slots 0 to 3), the bottom row ``hi`` macros
+(slots 4 to 7), and the middle row table T4, the base table and BTB way 3.
+
+==========  =======  ========================  ============  ============  ============
+column      orient   pins face                 top           middle        bottom
+==========  =======  ========================  ============  ============  ============
+west outer  MY       west channel              tage1_lo      tage4_lo      tage1_hi
+west mid    R0       west channel              tage2_lo      base          tage2_hi
+west inner  MY       core                      tage3_lo      tage4_hi      tage3_hi
+east inner  R0       core                      btb2_lo       none          btb2_hi
+east mid    MY       east channel              btb1_lo       btb3_hi       btb1_hi
+east outer  R0       east channel              btb0_lo       btb3_lo       btb0_hi
+==========  =======  ========================  ============  ============  ============
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+* The tag compares, BTB way hits and hold buffers of each macro sit in the
+  channel or core strip that its pins face.
+* The lookup pipeline and the output registers sit at the north centre, under
+  the fetch pins. The execute and commit input registers and the write
+  registers sit at the south centre.
+* The per-ID records, the shadow BTB and the shadow buffer lie between them.
+* The AXI block and the clock divider sit west of centre.
+
+Sensor
+~~~~~~
+
+The sensor stands R0 (pins west) in the west channel at mid height, among the
+tagged-table compare logic, centred between the outer and middle columns. It
+has 1 um to spare on each side of its 2 um ring, and its west edge is about
+13.5 um from the die's west edge. The alert wire to its port is therefore
+about 14 um with one buffer, an estimated 40 ps against 120 ps. A placement
+blockage covers the ring, and the compare cells of that row of macros sit
+above and below it, within 25 um.
+
+Pins
+~~~~
+
+=========  =========================================  ========
+edge       ports                                      count
+=========  =========================================  ========
+north      ``fetch_*``, ``pred_*``, and ``clk`` and    176
+           ``rst_n`` within 6 um of the centre
+south      ``exe_*``, ``commit_*``, ``flush_*``        283
+west       ``s_axi_*``, ``droop_alert``,               115
+           ``axi_rst_n``
+east       ``scan_*``                                  34
+=========  =========================================  ========
+
+Pins on the west and east edges are on M4, and pins on the north and south
+edges on M5. Signals route on M1 to M7,
+and M8 and M9 carry supply only.
+
+
+Power
+-----
+
+Grid
+~~~~
+
+* Rails on M1 and M2 along the rows (0.54 um pitch).
+* VDD and VSS straps on M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and
+  M7 (0.544 um at 10.8 um).
+* Over the macros, M5 straps of 0.12 um at a 2.16 um pitch cross their M4
+  supply pins and meet the M6 straps.
+* A dense M8 and M9 mesh of 1.6 um straps at an 8 um pitch. The M9 straps are
+  the block's supply pins.
+* ``VDD_SNS`` has M8 and M9 straps of its own over the sensor, and so does the
+  sensor's ``VSS``. Each sensor M5 pin is crossed by two M8 straps of its net,
+  which gives it two via stacks of at least two cuts a level. The core straps
+  on M5 to M9 stop at the sensor's ring, which keeps VDD and VSS off its pins.
+  No standard cell connects to ``VDD_SNS``.
+
+IR budget
+~~~~~~~~~
+
+The limit is 2% static drop on each of VDD, VSS and ``VDD_SNS``, measured from
+the block's M9 pins. Sign-off computes power and drop at the typical corner, so
+2% is 14.0 mV of 0.70 V. We count 2.0 mW for each macro and 0.4 mW for the
+sensor. The cell power is our estimate until the first power run on the
+workload.
+
+=============================  ==========  ===========  ==============
+load                           power       current      allowed R
+=============================  ==========  ===========  ==============
+sensor (``VDD_SNS``)           0.4 mW      0.571 mA     24.5 ohm
+one macro                      2.0 mW      2.86 mA      4.9 ohm
+17 macros                      34 mW       48.6 mA      0.29 ohm
+cells (estimate)               15 mW       21 mA
+block VDD (estimate)           49 mW       70 mA        0.20 ohm
+=============================  ==========  ===========  ==============
+
+"Allowed R" is the effective resistance from the M9 pins at which that load
+alone would reach 14.0 mV.
+
+For the sensor, one via stack from M9 to M5 with one cut a level is
+11.8 + 8.2 + 8.2 + 6.3 = 34.5 ohm, which drops 19.7 mV (2.8%) at 0.571 mA.
+Two stacks of two cuts a level give 34.5 / 4 = 8.6 ohm and 4.9 mV (0.70%),
+which leaves 9 mV for the straps and pins. The sensor's VSS return has the
+same stacks, so the VSS drop at the sensor is this 0.70% on top of the block's
+VSS drop at that point.
+
+For a macro we give the via stacks from M9 to M5 4 mV of the 14 mV, so they
+must stay under 1.4 ohm, which takes the equivalent of 25 single-cut stacks
+on each net. The M4-to-M5 cuts of the macro grid (11.8 ohm each, about 85 per
+net and macro) come to 0.14 ohm, or 0.4 mV.
+
+The chip grid above the block drops its own share before the M9 pins, and the
+two add.
+
+
+Port budgets
+------------
+
+External delays are the specification's percentages of each interface's
+clock period, counted from the mean clock arrival at the port registers. What
+is left inside covers the port buffer and the wire to or from the register,
+after 35 ps of uncertainty, up to 30 ps of register offset from the mean,
+5% clock OCV, and the register's setup (40 ps) or clock to QN (105 ps).
+
+==================  ========  ====  ================  ===========
+interface           clock     %     external (ps)     left (ps)
+==================  ========  ====  ================  ===========
+fetch in            clk       40    470.4             583
+fetch_ready, pred   clk       45    529.2             459
+exe in              clk       50    588.0             466
+commit, flush in    clk       55    646.8             407
+commit_ready        clk       55    646.8             342
+s_axi in            axi_clk   40    940.8             1285
+s_axi out           axi_clk   40    940.8             1220
+s_axi_phase         clk       40    470.4             518
+==================  ========  ====  ================  ===========
+
+``droop_alert`` has no clock and is bounded at 120 ps from the sensor pin. The
+resets are asynchronous and bounded at one ``clk`` period to the first
+synchroniser stage. In ``shift`` the scan ports and resets take 40% of the
+10 ns period.
+
+
+Targets
+-------
+
+=================================================  ===================================
+target (from the specification's Targets)          measured by
+=================================================  ===================================
+setup and hold clean at SS with 5% OCV             sign-off slack, every mode
+hold clean at FF                                   sign-off slack, fast corner
+SLVT at most 25% of cells, LVT unrestricted        our Vt count on the final netlist
+clock insertion at most 350 ps (420 ps behind      our insertion and skew report on
+the divider), skew at most 80 ps                   the routed block
+sensor alert to port at most 120 ps                sign-off slack on the bound, and
+                                                   our alert report on the routed block
+static IR drop at most 2% on each rail, the        sign-off ir
+sensor's included (2.0 mW a macro, 0.4 mW sensor)
+one lookup and one prediction a cycle              the workload's ``lookup_rate_pct``
+prediction at most 5 cycles after the address      bench, against the reference model
+flush squashes younger shadow state in the next    bench, against the reference model
+cycle
+no main-table write from an uncommitted branch     the workload, every macro write checked
+=================================================  ===================================
+
+
+Size
+----
+
+We expect about 12,600 flops and 25,000 to 35,000 other cells, near the
+specified 50,000. ``SHADOW_DEPTH`` moves the count by about 200 cells an entry
+and is set after the first synthesis to come nearest 50,000.
+
+
+RTL freeze
+----------
+
+Not declared yet.
