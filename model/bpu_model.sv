@@ -956,6 +956,11 @@ module bpu_model #(
   end
 
   // AXI REGISTERS (axi_clk domain, one clk edge in two)
+  logic        ar_pending = 1'b0;
+  logic        rvalid_q = 1'b0;
+  logic        bvalid_q = 1'b0;
+  logic [11:0] ar_addr = '0;
+
   function automatic logic [33:0] read_register(logic [11:0] addr);  // {resp, data}
     logic [31:0] status;
     status = '0;
@@ -968,7 +973,7 @@ module bpu_model #(
     case (addr[11:2])
       10'h000: return {RESP_OKAY, 32'h4250_5501};
       10'h001: return {RESP_OKAY, 30'd0, shadow_en, predict_en};
-      10'h002: return {RESP_OKAY, status};
+      10'h002: return {RESP_OKAY, core_rst ? 32'h0000_0002 : status};
       10'h003: return {RESP_OKAY, 24'd0, trim};
       10'h004: return {RESP_OKAY, core_rst ? 32'd0 : count_lookups};
       10'h005: return {RESP_OKAY, core_rst ? 32'd0 : count_taken};
@@ -985,8 +990,11 @@ module bpu_model #(
 
   assign s_axi_awready = !axi_rst && !aw_held;
   assign s_axi_wready = !axi_rst && !w_held;
-  assign s_axi_arready = !axi_rst && !s_axi_rvalid;
-  assign status_clear = axi_edge && !axi_rst && aw_held && w_held && !s_axi_bvalid
+  // valid outputs drop in the first cycle of an AXI reset
+  assign s_axi_rvalid = !axi_rst && rvalid_q;
+  assign s_axi_bvalid = !axi_rst && bvalid_q;
+  assign s_axi_arready = !axi_rst && !ar_pending && !rvalid_q;
+  assign status_clear = axi_edge && !axi_rst && aw_held && w_held && !bvalid_q
                      && aw_addr[11:2] == 10'h002 && w_strb[3] && w_data[31];
 
   always @(posedge clk) begin
@@ -997,9 +1005,10 @@ module bpu_model #(
         w_held <= 1'b0;
         w_data <= '0;
         w_strb <= '0;
-        s_axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
         s_axi_bresp <= RESP_OKAY;
-        s_axi_rvalid <= 1'b0;
+        ar_pending <= 1'b0;
+        rvalid_q <= 1'b0;
         s_axi_rdata <= '0;
         s_axi_rresp <= RESP_OKAY;
         predict_en <= 1'b1;
@@ -1016,12 +1025,12 @@ module bpu_model #(
           w_data <= s_axi_wdata;
           w_strb <= s_axi_wstrb;
         end
-        if (s_axi_bvalid && s_axi_bready) begin
-          s_axi_bvalid <= 1'b0;
+        if (bvalid_q && s_axi_bready) begin
+          bvalid_q <= 1'b0;
           aw_held <= 1'b0;
           w_held <= 1'b0;
-        end else if (aw_held && w_held && !s_axi_bvalid) begin
-          s_axi_bvalid <= 1'b1;
+        end else if (aw_held && w_held && !bvalid_q) begin
+          bvalid_q <= 1'b1;
           s_axi_bresp <= mapped(aw_addr) ? RESP_OKAY : RESP_SLVERR;
           if (aw_addr[11:2] == 10'h001 && w_strb[0]) begin
             predict_en <= w_data[0];
@@ -1032,11 +1041,15 @@ module bpu_model #(
         end
 
         // read channel
-        if (s_axi_arvalid && s_axi_arready) begin
-          s_axi_rvalid <= 1'b1;
-          {s_axi_rresp, s_axi_rdata} <= read_register(s_axi_araddr);
-        end else if (s_axi_rvalid && s_axi_rready) begin
-          s_axi_rvalid <= 1'b0;
+        // the address is registered at its handshake and the register is read at the next axi_clk edge
+        ar_pending <= s_axi_arvalid && s_axi_arready;
+        if (s_axi_arvalid && s_axi_arready)
+          ar_addr <= s_axi_araddr;
+        if (ar_pending) begin
+          rvalid_q <= 1'b1;
+          {s_axi_rresp, s_axi_rdata} <= read_register(ar_addr);
+        end else if (rvalid_q && s_axi_rready) begin
+          rvalid_q <= 1'b0;
         end
       end
     end
