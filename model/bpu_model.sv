@@ -1,6 +1,6 @@
 // Cycle-accurate behavioural reference model of the branch predictor, for the testbench scoreboard.
 module bpu_model #(
-  parameter int SHADOW_DEPTH = 32
+  parameter int SHADOW_DEPTH = 40
 ) (
   input  logic        clk,
   input  logic        rst_n,

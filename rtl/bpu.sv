@@ -96,6 +96,8 @@ module bpu
   logic axi_reset_n_sync;
   logic core_reset;
   logic axi_reset;
+  logic core_reset_pin;
+  logic axi_reset_pin;
   logic axi_clk;
 
   bpu_sync u_sync_core (
@@ -104,7 +106,9 @@ module bpu
     .q   (core_reset_n_sync)
   );
 
-  assign core_reset = scan_mode ? !rst_n : !core_reset_n_sync;
+  // The bypass term stays a gate of its own, so that scan_mode held low cuts the raw pin off every register.
+  assign core_reset_pin = scan_mode && !rst_n;
+  assign core_reset = core_reset_pin || (!scan_mode && !core_reset_n_sync);
 
   bpu_clk_div u_clk_div (
     .clk       (clk),
@@ -121,7 +125,8 @@ module bpu
     .q   (axi_reset_n_sync)
   );
 
-  assign axi_reset = scan_mode ? !axi_rst_n : !axi_reset_n_sync;
+  assign axi_reset_pin = scan_mode && !axi_rst_n;
+  assign axi_reset = axi_reset_pin || (!scan_mode && !axi_reset_n_sync);
 
   // INITIALISATION
   logic init_busy;

@@ -10,6 +10,7 @@ module bpu_clk_div (
 
   logic axi_rst_n_sync;
   logic axi_in_reset;
+  logic axi_reset_pin;
   logic both_in_reset;
   logic gate_enable;
 
@@ -20,7 +21,9 @@ module bpu_clk_div (
     .q   (axi_rst_n_sync)
   );
 
-  assign axi_in_reset = scan_mode ? !axi_rst_n : !axi_rst_n_sync;
+  // bypass term kept as its own gate, as in the top
+  assign axi_reset_pin = scan_mode && !axi_rst_n;
+  assign axi_in_reset = axi_reset_pin || (!scan_mode && !axi_rst_n_sync);
 
   // JOINT RESET
   // While both domains are in reset the phase is held at zero and the gate is

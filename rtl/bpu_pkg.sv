@@ -2,7 +2,7 @@
 package bpu_pkg;
 
   // SIZES
-  localparam int SHADOW_DEPTH = 32;
+  localparam int SHADOW_DEPTH = 40;
   localparam int SHADOW_BTB_DEPTH = 16;
   localparam int ID_COUNT = 64;
   localparam int TABLES = 4;
@@ -99,22 +99,28 @@ package bpu_pkg;
   // Chunk k of the history, bits k*W to k*W+W-1, is folded onto the W result bits
   function automatic logic [6:0] fold7(input logic [HISTORY_BITS-1:0] history, input int length);
     fold7 = '0;
-    for (int i = 0; i < length; i++) begin
-      fold7[i % 7] = fold7[i % 7] ^ history[i];
+    for (int i = 0; i < HISTORY_BITS; i++) begin
+      if (i < length) begin
+        fold7[i % 7] = fold7[i % 7] ^ history[i];
+      end
     end
   endfunction
 
   function automatic logic [7:0] fold8(input logic [HISTORY_BITS-1:0] history, input int length);
     fold8 = '0;
-    for (int i = 0; i < length; i++) begin
-      fold8[i % 8] = fold8[i % 8] ^ history[i];
+    for (int i = 0; i < HISTORY_BITS; i++) begin
+      if (i < length) begin
+        fold8[i % 8] = fold8[i % 8] ^ history[i];
+      end
     end
   endfunction
 
   function automatic logic [8:0] fold9(input logic [HISTORY_BITS-1:0] history, input int length);
     fold9 = '0;
-    for (int i = 0; i < length; i++) begin
-      fold9[i % 9] = fold9[i % 9] ^ history[i];
+    for (int i = 0; i < HISTORY_BITS; i++) begin
+      if (i < length) begin
+        fold9[i % 9] = fold9[i % 9] ^ history[i];
+      end
     end
   endfunction
 
