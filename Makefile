@@ -1,0 +1,41 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG = signoff/bpu.toml
+EARLY_DEF = build/layout/bpu_place.def
+
+include tools/synth.mk
+include tools/layout.mk
+
+.DEFAULT_GOAL := ci
+.PHONY: views signoff early equiv bench ci clean
+
+# hand-off views of the routed block
+views: final
+	$(MAKE) layout-views
+
+# the whole sign-off, from a clean build to GDS
+signoff: clean
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG)
+
+# constraints and taps of the placed block
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+equiv: equiv-synth place
+	$(MAKE) equiv-place
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Every step runs, and the target fails if any of them failed.
+ci:
+	@failed=""; \
+	for step in bench synth place equiv-place early layout-check; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+clean:
+	rm -rf build/synth build/layout build/equiv build/signoff
