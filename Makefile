@@ -4,7 +4,9 @@ EARLY_DEF = build/layout/bpu_place.def
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
 include tools/scan.mk
+include checks/checks.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: views signoff early equiv bench ci clean
@@ -31,7 +33,7 @@ bench:
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; \
-	for step in bench synth place equiv-place early layout-check scan-sim; do \
+	for step in bench xcheck synth place equiv-place early layout-check scan-sim; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -1,0 +1,72 @@
+# PROJECT CHECKS
+# The specification's targets that sign-off does not measure, each a short
+# OpenROAD script on the final layout. A script prints FIGURE lines and PASS or
+# FAIL, and exits non-zero on a miss or when it cannot run.
+CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CHECKS_ROOT := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
+
+CHECK_TOOL ?= openroad
+CHECK_THREADS ?= 4
+CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_LOGS ?= $(CHECKS_ROOT)/build/checks
+
+CHECK_DEF ?= $(CHECKS_ROOT)/build/layout/bpu_final.def
+CHECK_FLOORPLAN_DEF ?= $(CHECKS_ROOT)/build/layout/bpu_floorplan.def
+CHECK_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
+CHECK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
+
+# sign-off's slow-corner SPEF when it is newer than the DEF, else our own extraction
+SIGNOFF_SPEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_ROOT)/build/signoff/bpu/parasitics/,*SS*.spef *slow*.spef)))
+CHECK_SPEF ?= $(if $(SIGNOFF_SPEF),$(shell test '$(SIGNOFF_SPEF)' -nt '$(CHECK_DEF)' && echo '$(SIGNOFF_SPEF)'))
+
+CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef $(CHECKS_ROOT)/views/droop_sensor.lef
+CHECK_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ss.lib
+
+CHECK_ENV = CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
+  CHECK_SPEF='$(CHECK_SPEF)' CHECK_RCX='$(CHECK_RCX)' CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)'
+
+# the whole log stays in build/checks; the figures and the verdict are shown
+define run_check
+	@mkdir -p $(CHECK_LOGS)
+	@echo "== $(1)"
+	@cd $(CHECKS_ROOT) && $(CHECK_ENV) $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS) \
+	  $(CHECKS_DIR)/$(1).tcl > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|PASS|FAIL|miss:|Error)' $(CHECK_LOGS)/$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECK_LOGS)/$(1).log; then echo FAIL; fi; \
+	  exit $$status
+endef
+
+CHECK_NAMES = slvt_share clock_tree alert_delay sensor_keepout sensor_supply utilization
+.PHONY: targets $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
+
+# Every check runs, and the target fails if any of them failed.
+targets:
+	@failed=""; \
+	for name in $(subst _,-,$(CHECK_NAMES)); do \
+	  $(MAKE) --no-print-directory check-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "TARGETS FAIL:$$failed"; exit 1; fi; \
+	echo "TARGETS PASS"
+
+check-slvt-share:
+	$(call run_check,slvt_share)
+
+check-clock-tree:
+	$(call run_check,clock_tree)
+
+check-alert-delay:
+	$(call run_check,alert_delay)
+
+check-sensor-keepout:
+	$(call run_check,sensor_keepout)
+
+check-sensor-supply:
+	$(call run_check,sensor_supply)
+
+check-utilization:
+	$(call run_check,utilization)
