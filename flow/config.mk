@@ -25,7 +25,9 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(SENSOR_SLOW_LIB)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SENSOR_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SENSOR_FAST_LIB)
-export GDS_ALLOW_EMPTY = fake.* droop_sensor
+# Neither the SRAM nor the sensor has a layout, so both stay empty cells in
+# the GDS. The setting is one regular expression.
+export GDS_ALLOW_EMPTY = (fake.*|droop_sensor)
 
 # FLOORPLAN
 # The floorplan hook swaps in the scan flops and sizes the core from the
@@ -53,18 +55,25 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The placer judges congestion by global routes, so it gets the router's
+# layers and capacities, and keeps demand under 85% of them.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 15 ps (SDC units) at every corner: with 5 ps, the fast
+# corner lost 9 ps from global route to extraction and failed by 4 ps on port
+# inputs.
+export HOLD_SLACK_MARGIN = 15
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
-  -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_R
+  -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L
 
 # ROUTING
 # Signals stay on M1 to M7; M8 and M9 carry supply only.

@@ -12,7 +12,10 @@ set core_right [expr { double([$core xMax]) / $dbu }]
 set core_bottom [expr { double([$core yMin]) / $dbu }]
 set core_top [expr { double([$core yMax]) / $dbu }]
 
-set west_channel 18.0           ;# compare logic and the sensor
+# The sensor and its halo take 16 um of the west channel at mid height. At
+# 18 um the pins of the middle column beside it had no M4 left to enter by,
+# and the router left shorts to the SRAM supply pins there.
+set west_channel 24.0           ;# compare logic and the sensor
 set east_channel 18.0           ;# compare logic, wide enough for tapped rows
 set grid 2.16                   ;# rows of 0.27 and M4 tracks of 0.048
 
@@ -40,13 +43,46 @@ for { set row 0 } { $row < 3 } { incr row } {
   lappend row_y [expr { $column_bottom + $row * $height }]
 }
 
+# PIN ACCESS
+# The SRAM pins are 24 nm squares on M4 at the very edge, under the M1 to M3
+# obstruction. Where an M5 track crosses a pin, the router drops a via onto it
+# and its M4 end reaches the obstruction and the M4 supply pins: the first
+# route left 2,014 violations at two columns of pins, all of them such. Each
+# column is therefore shifted by less than a track, so that its pins lie
+# midway between two M5 tracks and are entered along M4 from outside. Columns
+# that stand back to back keep at least 0.1 um apart, since their M1 to M3
+# obstructions may not come closer than the spacing rule once shifted.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+foreach mterm [[$sample getMaster] getMTerms] {
+  if { [$mterm getSigType] == "SIGNAL" } {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_centre [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set width_dbu [[$sample getMaster] getWidth]
+
+proc column_x { x orientation direction } {
+  # x in microns; direction 1 moves east, -1 west
+  global dbu track_origin track_step pin_centre width_dbu
+  set left [expr { round($x * $dbu) }]
+  set centre [expr { $orientation == "R0" ? $left + $pin_centre : $left + $width_dbu - $pin_centre }]
+  set offset [expr { ($centre - $track_origin) % $track_step }]
+  set shift [expr { ($track_step / 2 - $offset + $track_step) % $track_step }]
+  if { $direction < 0 && $shift > 0 } {
+    set shift [expr { $shift - $track_step }]
+  }
+  return [list [expr { double($left + $shift) / $dbu }] $orientation]
+}
+
 # columns: x of the lower left corner and orientation
-set west_outer [list $core_left MY]
-set west_middle [list [expr { $core_left + $width + $west_channel }] R0]
-set west_inner [list [expr { $core_left + 2 * $width + $west_channel }] MY]
-set east_outer [list [expr { $core_right - $width }] R0]
-set east_middle [list [expr { $core_right - 2 * $width - $east_channel }] MY]
-set east_inner [list [expr { $core_right - 3 * $width - $east_channel }] R0]
+set west_outer [column_x $core_left MY 1]
+set west_middle [column_x [expr { [lindex $west_outer 0] + $width + $west_channel }] R0 1]
+set west_inner [column_x [expr { [lindex $west_middle 0] + $width + 0.1 }] MY 1]
+set east_outer [column_x [expr { $core_right - $width }] R0 -1]
+set east_middle [column_x [expr { [lindex $east_outer 0] - $width - $east_channel }] MY -1]
+set east_inner [column_x [expr { [lindex $east_middle 0] - $width - 0.1 }] R0 -1]
 
 # slots 0 to 3 on the upper row, slots 4 to 7 on the lower row
 set placement [list \

@@ -1,12 +1,35 @@
+# CONSTRAINTS AFTER THE TREE
+# Port delays count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(BPU_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro gets a leaf buffer of its own beside its clock pins, driven by the
-# net that feeds the nearest ungated leaf buffer of its clock. Its pins so sit
-# at the depth of the flops without loading their leaves, and no clock gate
-# stands in front of an SRAM.
+# Each SRAM and the sensor get a buffer of their own beside their clock pins.
+# Its input joins the ungated part of the register tree at the net whose
+# arrival brings the pins to their target, nearest to the macro. The sensor
+# has no inner insertion and is due at the mean arrival of the flops. The
+# SRAM pins are due 50 ps earlier, the insertion that we assume inside the
+# SRAM, so that its inner clock meets the flops; never later than 265 ps,
+# which leaves 35 ps of the 300 ps at the pin for routing.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_delay 45.0
+
+set flop_sum 0.0
+set flop_count 0
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == CLK"] {
+  set flop_sum [expr { $flop_sum + [get_property $pin arrival_max_rise] }]
+  incr flop_count
+}
+set sensor_target [expr { $flop_sum / $flop_count }]
+set macro_target [expr { min($sensor_target - 50.0, 265.0) }]
+utl::info FLW 975 [format "%d flops of clk arrive at %.1f ps on average; SRAM pins are due at %.1f ps" \
+  $flop_count $sensor_target $macro_target]
 
 proc ungated_root { net } {
-  # follows drivers up to the net of a port; empty if a gate is met
+  # follows buffers up to the net of a port; empty if anything else drives it
   for { set depth 0 } { $depth < 64 } { incr depth } {
     if { [llength [$net getBTerms]] > 0 } {
       return [$net getName]
@@ -17,11 +40,7 @@ proc ungated_root { net } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver == {} } {
-      return {}
-    }
-    set master [[$driver getMaster] getName]
-    if { ![string match BUF* $master] && ![string match INV* $master] } {
+    if { $driver == {} || ![string match BUF* [[$driver getMaster] getName]] } {
       return {}
     }
     set net [[$driver findITerm A] getNet]
@@ -32,86 +51,133 @@ proc ungated_root { net } {
   return {}
 }
 
-# leaf nets: nets that clock flops, with the root they reach ungated
-set leaves {}
-foreach net [$block getNets] {
-  set driver {}
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } elseif { [[$iterm getMTerm] getName] == "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
-      incr sinks
-    }
+# tree nets driven by an ungated buffer: arrival at the driver and pin places
+set ::tree_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
   }
-  if { $sinks == 0 || $driver == {} } {
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
     continue
   }
   set root [ungated_root $net]
-  if { $root != {} } {
-    lassign [$driver getLocation] x y
-    lappend leaves [list $net $root $x $y]
+  if { $root == {} } {
+    continue
   }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend points [list $x $y]
+    }
+  }
+  lappend ::tree_nets [list $net $root $arrival $points]
+}
+utl::info FLW 973 "[llength $::tree_nets] ungated tree nets to hang macro clocks on"
+
+proc nearest_tree_net { root x y wanted } {
+  # the nearest net whose arrival lies within 10 ps of the wanted one; the
+  # window widens until some net qualifies
+  foreach window {10 20 40 80 160 1000} {
+    set best {}
+    set best_distance -1
+    foreach candidate $::tree_nets {
+      lassign $candidate net net_root arrival points
+      if { $net_root != $root || abs($arrival - $wanted) > $window } {
+        continue
+      }
+      foreach point $points {
+        set distance [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best [list $net $arrival]
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best != {} } {
+      return $best
+    }
+  }
+  return {}
 }
 
-set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set by_macro {}
 foreach pin $::macro_clock_pins {
   lassign $pin inst pin_name root_name
   dict lappend by_macro "$inst $root_name" $pin_name
 }
+
+set macro_buffers {}
 set index 0
 dict for {key pin_names} $by_macro {
   lassign $key inst root_name
-  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
-  set best {}
-  set best_distance -1
-  foreach leaf $leaves {
-    lassign $leaf net root x y
-    if { $root != $root_name } {
-      continue
-    }
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best == {} } {
-    utl::error FLW 971 "no ungated leaf of $root_name for [$inst getName]"
-  }
+  set target [expr { [[$inst getMaster] getName] == "droop_sensor" ? $sensor_target : $macro_target }]
 
-  # the leaf driver's input net is one level up the tree
-  set parent {}
-  foreach iterm [$best getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set parent [[[$iterm getInst] findITerm A] getNet]
-    }
+  # beside the pins, outside the macro's row halo
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  if { abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) } {
+    set x [expr { [$box xMin] - round(3.0 * $dbu) - [$buffer_master getWidth] }]
+  } else {
+    set x [expr { [$box xMax] + round(3.0 * $dbu) }]
   }
-  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_$index"]
+  set y [expr { round($pin_y) }]
+
+  lassign [nearest_tree_net $root_name $x $y [expr { $target - $buffer_delay }]] parent arrival
+  if { $parent == {} } {
+    utl::error FLW 971 "no ungated tree net of $root_name for [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
   set buffer_net [odb::dbNet_create $block "clknet_macro_$index"]
   $buffer_net setSigType CLOCK
-  $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $buffer_net
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $buffer_net
   }
+  lappend macro_buffers [list $buffer $inst $pin_names $root_name $target $arrival]
   incr index
 }
-utl::info FLW 972 "[llength $::macro_clock_pins] macro clock pins joined the register tree behind $index leaf buffers"
-
-# CONSTRAINTS AFTER THE TREE
-# Port delays count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(BPU_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# TREE AND TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
+
+# two more passes: each buffer moves to the net that corrects its measured error
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set corrected {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer inst pin_names root_name target arrival
+    set pin_arrival [get_property [get_pins [$inst getName]/[lindex $pin_names 0]] arrival_max_rise]
+    set wanted [expr { $arrival - ($pin_arrival - $target) }]
+    lassign [$buffer getLocation] x y
+    lassign [nearest_tree_net $root_name $x $y $wanted] parent new_arrival
+    set input [$buffer findITerm A]
+    if { $parent != {} && abs($pin_arrival - $target) > 10.0 && [$parent getName] != [[$input getNet] getName] } {
+      $input disconnect
+      $input connect $parent
+      set arrival $new_arrival
+    }
+    lappend corrected [list $buffer $inst $pin_names $root_name $target $arrival]
+  }
+  set macro_buffers $corrected
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer inst pin_names root_name target
+  foreach pin_name $pin_names {
+    set pin [get_pins [$inst getName]/$pin_name]
+    utl::info FLW 974 [format "%s/%s arrives at %.1f ps (target %.0f), slew %.1f ps" \
+      [$inst getName] $pin_name [get_property $pin arrival_max_rise] $target [get_property $pin slew_max]]
+  }
+}
+utl::info FLW 972 "[llength $::macro_clock_pins] macro clock pins joined the register tree behind $index buffers"
+
+# TREE AND TIMING REPAIR
 repair_clock_tree
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -1,0 +1,19 @@
+run,netlist_cells,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ss_ps,hold_wns_ff_ps,overflow_tracks,drc,core_area_um2,cells,utilization_pct,record
+layout_r1_first_tree,40723,place,+51.5,0,,,,,22261,45361,55.4,layout_r1_first_tree.rst
+layout_r1_first_tree,40723,cts,+31.5,0,+26.9,+4.7,,,22261,53948,59.3,layout_r1_first_tree.rst
+layout_r2_macro_clock,40723,cts,+37.4,0,+26.8,+3.6,,,22261,50537,57.8,layout_r2_macro_clock.rst
+layout_r3_real_netlist,45110,place,+59.5,0,,,,,23357,50570,55.6,layout_r3_real_netlist.rst
+layout_r3_real_netlist,45110,cts,+38.0,0,+21.5,+4.3,,,23357,56400,58.3,layout_r3_real_netlist.rst
+layout_r3_real_netlist,45110,grt,+20.0,0,,,179,,23357,,,layout_r3_real_netlist.rst
+layout_r4_grt_reserve,45110,grt,+17.3,0,+21.2,+4.9,62,,23357,57658,58.7,layout_r4_grt_reserve.rst
+layout_r5_compare_band,45110,grt,,,,,597,,23357,,,layout_r5_compare_band.rst
+layout_r6_placer_capacity,45110,grt,,,,,406,,23357,,,layout_r6_placer_capacity.rst
+layout_r7_routability_090,45110,grt,+27.3,0,+22.1,+5.1,3,,23357,57423,58.8,layout_r7_routability.rst
+layout_r7_routability_085,45110,grt,+26.4,0,+15.2,+5.1,1,,23357,57789,58.9,layout_r7_routability.rst
+layout_r7_routability_080,45110,grt,+17.1,0,+23.0,+6.0,3,,23357,58267,58.9,layout_r7_routability.rst
+layout_r8_first_route,45110,route,+26.4 (grt),0,+15.2 (grt),+5.1 (grt),1,2014,23357,57789,58.9,layout_r8_first_route.rst
+layout_r9_pin_tracks,45110,route,+22.1,0,+12.8,-4.1 (TNS -54.8),14,60,23357,57610,58.7,layout_r9_pin_tracks.rst
+layout_r10_hold_margin,45110,route (final report stopped),+40.1,0,+27.2,+8.4,1,20,23357,60689,60.4,layout_r10_hold_margin.rst
+layout_r11_first_final,45110,final (GDS),+38.5,0,+28.6,+8.7,8,0,23357,61330,60.2,layout_r11_first_final.rst
+layout_r12_sensor_straps,45110,route (final report stopped),,,,,1,3,23357,,,layout_r12_sensor_straps.rst
+layout_r13_final,45110,final (GDS),+34.1,0,+26.8,+10.9,1,3,23357,60987,60.0,layout_r13_final.rst
