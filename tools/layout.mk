@@ -43,33 +43,66 @@ define layout_export
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_DEF) > $(LAYOUT_LOGS)/def_$(2).log 2>&1
 endef
 
-.PHONY: layout-netlist floorplan place cts route final layout-picture layout-check layout-report
+.PHONY: layout-netlist floorplan place cts grt route final layout-picture layout-check layout-report
+
+# Each stage's database is a file target that depends on the stage before it and on the scripts of its own
+# hooks, so an edit reruns the flow from the stage that it changed. The flow's own clean target of a stage
+# removes its results first, since the flow itself only compares the databases.
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SENSOR_LEF) $(PROJECT_DIR)/flow/config.mk \
+  $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macros.tcl sensor.tcl pdn.tcl supply_pins.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,io.tcl scan_stitch.tcl global_route.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl)
+ROUTE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl)
+FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl)
 
 # netlist and SDC enter the flow as its synthesis results
-layout-netlist: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	cp -p $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp -p $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp -p $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
 
-floorplan: layout-netlist
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 	$(call layout_export,2_floorplan,floorplan)
 
-place: floorplan
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(ORFS) clean_place
 	$(ORFS) place
 	$(call layout_export,3_place,place)
 
-cts: place
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(ORFS) clean_cts
 	$(ORFS) cts
 	$(call layout_export,4_cts,cts)
 
-route: cts
+# global routing alone, where ideas are judged, then detailed routing
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(ORFS) clean_route
+	$(ORFS) grt
+	$(call layout_export,5_1_grt,grt)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(ORFS) route
 	$(call layout_export,5_route,route)
 
-final: route
+# the final database with its GDS; the DEF and the netlist are what sign-off reads
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(FINAL_INPUTS)
+	$(ORFS) clean_finish
 	$(ORFS) finish
 	$(call layout_export,6_final,final)
+	cd $(LAYOUT_DIR) && LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_VERILOG=$(LAYOUT_DIR)/bpu_final.v \
+	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/tools/layout_netlist.tcl > $(LAYOUT_LOGS)/netlist_final.log 2>&1
+
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_RESULTS)/3_place.odb
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.odb
 
 # a picture of the last DEF written, for the README and for review
 LAYOUT_STAGE ?= place
@@ -82,8 +115,13 @@ layout-picture:
 # timing of a saved stage at one corner, as sign-off reads it
 REPORT_STAGE ?= place
 REPORT_CORNER ?= slow
-report_odb = $(LAYOUT_RESULTS)/$(word $(1),2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final).odb
-REPORT_ODB = $(call report_odb,$(if $(filter floorplan,$(REPORT_STAGE)),1,$(if $(filter place,$(REPORT_STAGE)),2,$(if $(filter cts,$(REPORT_STAGE)),3,$(if $(filter grt,$(REPORT_STAGE)),4,$(if $(filter route,$(REPORT_STAGE)),5,6))))))
+stage_database_floorplan = 2_floorplan
+stage_database_place = 3_place
+stage_database_cts = 4_cts
+stage_database_grt = 5_1_grt
+stage_database_route = 5_route
+stage_database_final = 6_final
+REPORT_ODB ?= $(LAYOUT_RESULTS)/$(stage_database_$(REPORT_STAGE)).odb
 layout-report:
 	cd $(LAYOUT_DIR) && REPORT_LIBS="$(call layout_setting,$(if $(filter fast,$(REPORT_CORNER)),FAST,SLOW)_LIB_FILES)" \
 	  REPORT_ODB=$(REPORT_ODB) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$(REPORT_CORNER) \

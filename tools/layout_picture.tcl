@@ -3,15 +3,29 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF_IN)
 
-# the supply mesh would hide the cells, so the picture leaves it out; the
-# wires are gathered first, since destroying them shortens the net's list
-set supply_wires {}
-foreach net [[ord::get_db_block] getNets] {
+# The supply mesh and its M9 pin shapes would hide the cells, so the picture
+# leaves them out. Wires and pins are gathered first, since destroying them
+# shortens the lists being walked.
+set block [ord::get_db_block]
+set supply_shapes {}
+foreach net [$block getNets] {
   foreach swire [$net getSWires] {
-    lappend supply_wires $swire
+    lappend supply_shapes [list swire $swire]
   }
 }
-foreach swire $supply_wires {
-  odb::dbSWire_destroy $swire
+foreach bterm [$block getBTerms] {
+  if { [lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0 } {
+    foreach bpin [$bterm getBPins] {
+      lappend supply_shapes [list bpin $bpin]
+    }
+  }
+}
+foreach shape $supply_shapes {
+  lassign $shape kind object
+  if { $kind == "swire" } {
+    odb::dbSWire_destroy $object
+  } else {
+    odb::dbBPin_destroy $object
+  }
 }
 save_image -resolution 0.1 $::env(LAYOUT_PNG)
