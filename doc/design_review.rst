@@ -4,9 +4,12 @@ Design review
 The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and who saw only the specification and the plan. They worked
 concrete cases through it and reported only faults they could show. Every
-fault below is fixed in the design plan (``spec.rst``) and the interface
-(``interface.rst``), and each one names the bench run or layout check that
-covers it. Bench runs are given by their plusargs.
+fault below is fixed in the design plan and the interface document, and each
+one names the bench run or layout check that covers it. Bench runs are given
+by their plusargs, layout checks by their script in ``checks/``, and results
+by the run record in ``runs/``. The bench compares every output with the
+reference model in every cycle, and every macro read and write at its edge,
+so a run covers a case when its stimulus meets that case.
 
 First review
 ------------
@@ -50,7 +53,8 @@ First review
      - high
      - Every accepted lookup gets a prediction at n+5. The on-path test only
        decides whether it updates the history.
-     - ``+test=workload`` (``lookup_rate_pct``)
+     - ``+test=workload`` (``lookup_rate_pct`` 100 in
+       ``signoff_r1_first_whole``)
    * - DR-5
      - Wrong-path resolutions outlived a flush. Later branches of the flushing
        block carry the flush's own ID, a resolution in the flush cycle wrote
@@ -61,7 +65,9 @@ First review
        checked against a flush in the same and the previous cycle and ignored
        for IDs that are not live. Retire sends none for a squashed ID after
        the flush cycle.
-     - ``+test=flush_race``, ``+test=workload``
+     - ``+test=flush_race`` (resolutions in the flush cycle and one before),
+       ``+test=multi_branch`` and ``+test=shadow_full`` (entries of the
+       flushing ID above ``flush_slot``), ``+test=workload``
    * - DR-6
      - Age was taken from the oldest unretired ID. A commit and a flush of one
        ID in one cycle made every younger ID look older, so nothing was
@@ -94,8 +100,10 @@ First review
      - high
      - The macro clock pins are ungated sinks of the register tree, and
        ``ren_in`` and ``wen_in`` stop the accesses.
-     - our clock insertion and skew script on the routed block, and sign-off's
-       clocks check
+     - ``checks/clock_tree.tcl`` on the routed block (SRAM pins by 210.7 ps,
+       an estimate, in ``layout_r13_final``), sign-off's clocks check, and
+       every bench run, which checks each macro read and write against the
+       reference model
    * - DR-10
      - A ``set_max_delay`` from the sensor's ``alert`` pin is dropped, because
        an output pin cannot start a path, so the 120 ps bound was never timed.
@@ -103,16 +111,20 @@ First review
      - The bound starts at ``u_droop_sensor/clk`` with
        ``-ignore_clock_latency``, at 120 ps plus the view's clock-to-alert
        delay, and our own script reports the pin-to-port delay.
-     - sign-off's exceptions and slack checks, and our alert script on the
-       routed block
+     - sign-off's exceptions and slack checks, and ``checks/alert_delay.tcl``
+       on the routed block (41.7 ps in ``layout_r13_final``)
    * - DR-11
      - One single-cut via stack from M9 to the sensor's M5 pin is 34.5 ohm and
        drops 2.8% at 0.57 mA. The core's M5 straps would also short across the
        sensor's pins.
      - medium
-     - At least two stacks of two cuts a level reach wide M5 pins (8.6 ohm,
-       0.7%), and the core straps stop at the sensor's ring.
-     - sign-off's ir and routing checks on the routed block
+     - Two M8 straps of its own net cross each wide M5 pin of the sensor, each
+       with a stack of several cuts a level (two stacks of two cuts give
+       8.6 ohm, 0.7%). The core's VDD and VSS straps on M5 to M8 are cut back
+       to the sensor's ring, and its VSS joins the core's on M9.
+     - ``checks/sensor_supply.tcl`` (passes in ``layout_r13_final``) and
+       sign-off's routing check. Sign-off's ir check has not run yet, since it
+       could not read the routed netlist in ``signoff_r1_first_whole``.
 
 The review found the rest sound on reading: the 5-cycle latency, the table
 geometry, writes with masks and no read, the core size, the 100.8 um macro
@@ -145,7 +157,7 @@ Second review
        could share an ID.
      - high
      - ``fetch_ready`` is low in the cycle after every accepted flush.
-     - ``+test=flush_race``
+     - ``+test=flush_race``, and the ``fetch_ready`` check of every run
    * - 3
      - With the shadow structures full, the oldest entry was replaced. A burst
        of wrong-path resolutions then evicted the on-path entries that older
@@ -159,9 +171,12 @@ Second review
        synchroniser was never clocked and the reset never ended. A core reset
        that held it froze the AXI port during a core reset.
      - high
-     - Neither reset alone holds the divider. It is cleared for one cycle when
-       both are first seen asserted together, and runs otherwise.
-     - ``+test=reset_core``, ``+test=reset_axi``
+     - Neither reset alone holds the divider. While both are seen asserted
+       together, the phase is held at 0 and the gate open, so ``axi_clk``
+       follows ``clk``. A one-cycle clear, planned first, left the phase
+       unknown in four-state simulation.
+     - ``+test=reset_core``, ``+test=reset_axi``, the joint reset at the start
+       of every run, and the four-state check (``tests/xcheck``)
    * - 5
      - After a taken prediction the lookups already in flight carried fetch's
        sequential guesses. One of them could equal the target, pass the
@@ -171,7 +186,7 @@ Second review
      - After an on-path prediction whose next address is not the next
        sequential block, lookups are off-path until one arrives with
        ``fetch_redirect``, which fetch sets on that restart.
-     - ``+test=loop``
+     - ``+test=workload``, ``+test=flush_race``
    * - change
      - The plan let the youngest match per table and slot override a counter.
        That needs an age search over every matching entry inside the n+2
@@ -180,4 +195,5 @@ Second review
      - One entry per key, and the older one is kept. An older entry survives
        every flush that a younger one survives, so keeping it is retire-safe,
        and the lookup needs no age search.
-     - ``+test=loop``, ``+test=shadow_full``
+     - ``+test=loop``, ``+test=shadow_full``, for the shadow buffer only. No
+       run meets a shadow BTB key held by an older entry.

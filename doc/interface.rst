@@ -9,7 +9,7 @@ port and the alert is sampled and driven on the rising edge of ``clk``.
 Cycle k runs from one rising ``clk`` edge to the next, and "the edge ending
 k" closes it. A transfer happens at an edge where its valid and ready were
 both high in the cycle that edge ends. The table encodings, the metadata
-layout and the prediction rules are in the design plan (``spec.rst``), which
+layout and the prediction rules are in the elaeagnus-bpu design plan, which
 this document cites by section title.
 
 
@@ -193,7 +193,7 @@ the 10 ns shift period.
      - 48
      - clk
      - 646.8
-     - its target
+     - its target, bits [1:0] ignored
    * - ``commit_meta``
      - in
      - 64
@@ -325,7 +325,8 @@ the 10 ns shift period.
      - 1
      - clk
      - 470.4
-     - 1 in each ``clk`` cycle that ends with an ``axi_clk`` edge
+     - 1 in each ``clk`` cycle that ends with an ``axi_clk`` edge, 0 during
+       the joint reset (section Resets)
    * - ``droop_alert``
      - out
      - 1
@@ -360,7 +361,7 @@ the 10 ns shift period.
 The AXI handshake rows list the ready or valid that the block drives beside
 the one it receives. The resets are bounded at one ``clk`` period to the first
 synchroniser stage, with no hold requirement. The supplies ``VDD``, ``VSS`` and
-``VDD_SNS`` are M9 pins, described in ``integration.rst``.
+``VDD_SNS`` are M9 pins, described in the integration notes.
 
 
 Lookup and prediction
@@ -480,23 +481,26 @@ AXI4-Lite
 ``axi_clk`` is ``clk`` divided by two inside the block, and its rising edges
 are the ``clk`` edges that end a cycle in which ``s_axi_phase`` is 1. The master
 must launch and sample ``s_axi_*`` only at those edges, for instance by
-running on ``clk`` with ``s_axi_phase`` as its enable. The phase is cleared
-when both resets are asserted together, so the master must follow
+running on ``clk`` with ``s_axi_phase`` as its enable. The phase restarts after
+a joint reset of both domains (section Resets), so the master must follow
 ``s_axi_phase`` after every reset rather than keep its own count.
 
 In the rest of this section "edge" means an ``axi_clk`` edge.
 
 * The write address and the write data transfer independently, in either
   order or together. ``s_axi_awready`` is high while the AXI domain is out of
-  reset and holds no write address, and ``s_axi_wready`` likewise for write
-  data.
-* At the first edge at which both are held and ``s_axi_bvalid`` is low, the
-  write takes effect and ``s_axi_bvalid`` rises with ``s_axi_bresp``. The
-  address and data are held until the response transfers, so one write is in
-  progress at a time.
-* ``s_axi_arready`` is high while the AXI domain is out of reset and
-  ``s_axi_rvalid`` is low. At the edge at which a read address transfers, the
-  register is read, and ``s_axi_rvalid`` rises with ``s_axi_rdata`` and
+  reset, no write address is held and ``s_axi_bvalid`` is low, and
+  ``s_axi_wready`` likewise for write data.
+* The write takes effect at the first edge that ends a cycle in which both the
+  address and the data are held, which is one edge after the later of the two
+  handshakes. ``s_axi_bvalid`` rises at that edge with ``s_axi_bresp``. No new
+  address or data is taken until the response has transferred, so one write
+  is in progress at a time.
+* A read is in progress from the edge at which its address transfers until
+  the edge at which its data transfers, and ``s_axi_arready`` is high while the
+  AXI domain is out of reset and no read is in progress. One edge after the
+  address transfers, the register is read as it stands in the ``clk`` cycle
+  that ends with that edge, and ``s_axi_rvalid`` rises with ``s_axi_rdata`` and
   ``s_axi_rresp``. ``s_axi_rvalid`` falls at the edge at which the data
   transfers.
 * Address bits [1:0] are ignored. Word addresses above 0x020 are unmapped. A
@@ -532,7 +536,7 @@ Registers
    * - 0x008
      - STATUS
      - RO, [31] W1C
-     - see fields
+     - 0x0000_0002 in core reset
      - [0] init_busy, [1] core_reset, [13:8] outstanding IDs, [21:16] shadow
        buffer entries in use, [28:24] shadow BTB entries in use, [31]
        alert_seen (set by the alert, cleared by writing 1 in byte lane 3)
@@ -568,9 +572,8 @@ Registers
      - rising edges of the sensor alert
 
 The counters are 32 bits and wrap. They, ``STATUS`` and the alert edge
-detector live in the ``clk`` domain and are reset by the core reset. The
-counters read 0 while the core is in reset. A read returns the value as it
-stands in the ``clk`` cycle that ends with the read's edge.
+detector live in the ``clk`` domain and are reset by the core reset. While the
+core is in reset, ``STATUS`` reads 0x0000_0002 and the counters read 0.
 
 ``CTRL`` and ``TRIM`` live in the AXI domain. ``predict_en`` at 0 makes every
 prediction not taken at slot 7 with no known branch. ``shadow_en`` at 0 stops
@@ -597,11 +600,13 @@ Core reset alone
   and after edge a+2 every ``clk`` register holds its reset value (history,
   IDs, records, shadow structures, prediction registers, counters,
   ``alert_seen``).
-* A lookup accepted at edge a+1 gets no prediction. A macro write already in
-  the write registers still lands. The macros otherwise keep their contents
-  until the initialisation pass.
-* The AXI port keeps working. ``CTRL`` and ``TRIM`` keep their values,
-  ``STATUS.core_reset`` reads 1 and the counters read 0.
+* Lookups accepted at edges a-2 to a+1 get no prediction. The prediction at
+  the ports in the cycle that edge a+1 begins is still delivered.
+* A commit beat accepted at edge a or earlier still writes the macros, at edge
+  a+2 at the latest, and a beat accepted at edge a+1 writes nothing. The
+  macros otherwise keep their contents until the initialisation pass.
+* The AXI port keeps working, and ``CTRL`` and ``TRIM`` keep their values.
+  What ``STATUS`` and the counters read meanwhile is in section Registers.
 * Let edge b be the first edge that samples ``rst_n`` high. The cycle that edge
   b+1 begins is the first out of reset. The initialisation pass writes zero,
   with a full mask, to word k of all 17 macros at edge b+2+k for k from 0 to
@@ -615,9 +620,9 @@ AXI reset alone
 
 * Let edge A be the first ``axi_clk`` edge that samples ``axi_rst_n`` low. The
   AXI reset acts from the ``axi_clk`` cycle that edge A+1 begins.
-  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from then
-  on, a held address or data is dropped, ``s_axi_bvalid`` and ``s_axi_rvalid``
-  fall, and ``CTRL`` and ``TRIM`` return to 0x3 and 0x80.
+  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low from that cycle on. At edge A+2 a held address or
+  data is dropped and ``CTRL`` and ``TRIM`` return to 0x3 and 0x80.
 * The core keeps predicting, with ``predict_en`` and ``shadow_en`` at 1 and the
   sensor trim at 0x80. The ``clk``-domain counters and ``STATUS`` are not
   affected, and ``axi_clk`` keeps running.
@@ -628,11 +633,17 @@ AXI reset alone
 Both resets
 ~~~~~~~~~~~
 
-When both resets are seen asserted together, the divider is cleared at the
-next ``clk`` edge. ``s_axi_phase`` is 0 in the cycle after that edge and then
-alternates, so the first ``axi_clk`` edge after the clear ends the second cycle
-after it. The two resets may then be released in either order, and each
-follows the rules above.
+Each reset is seen by the divider through a two-flop synchroniser on
+``clk``, ``rst_n`` through the core's own and ``axi_rst_n`` through one of the
+divider's. While both are seen asserted together, ``s_axi_phase`` reads 0 and
+``axi_clk`` rises at every ``clk`` edge, so the AXI rules above count ``clk``
+edges. In the first cycle in which either reset is no longer seen,
+``s_axi_phase`` is 0 and the cycle ends without an ``axi_clk`` edge. From then
+on ``s_axi_phase`` alternates, 1 in every second cycle. The two resets may be
+released in either order, and each then follows the rules above. One reset
+alone leaves the divider running. The master must not offer a transfer while
+``axi_rst_n`` is asserted, because the ``axi_clk`` edges of a joint reset are
+not marked by ``s_axi_phase``.
 
 
 Where requests meet
@@ -697,13 +708,16 @@ Where requests meet
      - Dropped. The older entry is kept.
    * - A flush or a resolution during the initialisation pass
      - Ignored. Lookups and beats cannot transfer, since both readies are low.
-   * - An AXI read and an AXI write of one register at one edge
+   * - A write that takes effect at the edge at which a read samples the same
+       register
      - The read returns the old value. Two writes cannot meet, since one write
        is in progress at a time.
    * - The write address and write data of one write
      - The order is free.
-   * - A sensor alert and a write of 1 to ``STATUS[31]`` at one ``clk`` edge
-     - ``alert_seen`` stays set.
+   * - A sensor alert and a write of 1 to ``STATUS[31]``
+     - ``alert_seen`` is set at every ``clk`` edge that ends a cycle with the
+       alert high. The write clears it at the ``clk`` edge after the write's
+       own edge, unless the alert is high in the cycle that ``clk`` edge ends.
    * - Resolutions for different IDs, and commit beats against resolutions of
        other IDs
      - The order is free.

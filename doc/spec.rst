@@ -2,10 +2,11 @@ elaeagnus-bpu design plan
 =========================
 
 elaeagnus-bpu is the retire-gated branch predictor of our server core. The top
-module ``bpu`` is one flat ASAP7 block of about 50,000 standard cells, 17
-``fakeregfile_128x64`` SRAM macros and one droop sensor macro, clocked at
-850 MHz (1.176 ns) at SS, 0.63 V and 100 C. It accepts one fetch address a
-cycle and returns one prediction for its 32-byte fetch block five cycles later.
+module ``bpu`` is one flat ASAP7 block of about 45,000 synthesized standard
+cells, 17 ``fakeregfile_128x64`` SRAM macros and one droop sensor macro,
+clocked at 850 MHz (1.176 ns) at SS, 0.63 V and 100 C. It accepts one fetch
+address a cycle and returns one prediction for its 32-byte fetch block five
+cycles later.
 
 The main tables live in the SRAMs and are written only when a branch retires,
 from metadata that travelled with the branch. Everything speculative (global
@@ -14,8 +15,8 @@ updates) lives in flops and is squashed by a flush, so wrong-path execution
 never trains state that outlives it.
 
 The ports, the protocols, the registers and the outcome of every collision
-between requests are specified in ``interface.rst``. This plan covers what
-stands behind them.
+between requests are specified in the elaeagnus-bpu interface document. This
+plan covers what stands behind them.
 
 
 Function
@@ -38,10 +39,10 @@ We use these tables:
   tables T1 to T4 indexed with 5, 12, 27 and 64 bits of folded global history
 * a BTB of 256 sets by 4 ways
 * a 16-entry fully associative shadow BTB, filled at execute
-* a shadow buffer of ``SHADOW_DEPTH`` speculative counter updates, filled at
-  execute (32 entries, and 24 to 40 are accepted after trial synthesis)
-* a per-ID record of 64 entries holding the history checkpoint and the
-  metadata of each outstanding ID
+* a shadow buffer of 40 speculative counter updates (``SHADOW_DEPTH``),
+  filled at execute
+* a per-ID record of 64 entries holding the history checkpoint and the part
+  of the metadata that execute reads
 
 Retirement sends one commit beat for every retired ID. The beat returns the
 metadata, so each main-table write is formed without reading the tables.
@@ -125,11 +126,19 @@ is synchronous and its data holds while ``ren_in`` is low. A write is masked
 one edge return the old word. We wrote the behavioural model of the macro
 ourselves, because the kit ships none with matching pins.
 
+Each lookup reads 13 words at the edge ending its n+2: both halves of the four
+tagged tables, the base table and the four BTB macros of the addressed half.
+The read happens even when a flush or a core reset at that edge drops the
+lookup, and no other read is made. The testbench checks every macro read and
+every macro write against the reference model at its edge.
+
 Metadata
 ~~~~~~~~
 
-The 64 bits of ``pred_meta`` are stored in the per-ID record and return as
-``commit_meta``. When no branch is known, every field describes slot 7.
+The 64 bits of ``pred_meta`` travel with the branch and return unchanged as
+``commit_meta``. When no branch is known, every field describes slot 7. The
+commit write set does not use bits [7], [9] and [63:56], which are there for
+the core.
 
 =========  ====================================================================
 bits       field
@@ -258,8 +267,8 @@ macro clock pins are reached 50 ps ahead of the flops. The same advance covers
 most of the macro's 50 ps hold requirement, which would otherwise take about
 five hold buffers on each macro input. Stage n+2 is mostly wire (one copy of
 the index registers may drive the six macros of a channel, 100.8 um tall), and
-stage n+3 holds about six gate levels after the macro, so neither binds. The port stages are
-in the section on port budgets.
+stage n+3 holds about six gate levels after the macro, so neither binds. The
+port stages are in the section on port budgets.
 
 
 Speculative state
@@ -268,12 +277,21 @@ Speculative state
 Per-ID records
 ~~~~~~~~~~~~~~
 
-There are 64 records, one per ID, each with the 64-bit history checkpoint, the
-64-bit metadata and a live bit. An ID becomes live when its lookup is
-accepted. Its checkpoint and metadata are written at the end of n+4, through
-one clock gate per record. The records serve the execute port, which carries
-no metadata, and flush recovery. An ID stops being live when it is committed
-or flushed.
+There are 64 records, one per ID. They serve the execute port, which carries
+no metadata, and flush recovery, so each keeps only what is read back:
+
+* the history checkpoint without its oldest bit (63 bits), since a restore
+  shifts one new bit in
+* the 19 metadata bits that execute reads: known, slot, provider table,
+  provider index, provider counter and base counter
+* a live bit and a written bit.
+
+That is 5,248 record flops and 128 flags. The rest of the metadata comes back
+with the commit beat. A record is written at the end of n+4 through a clock
+gate of its own, and its live bit is set at the same edge. The live bit is
+cleared when a commit or a flush frees the ID. The written bit is cleared only
+by the core reset, and a flush that names an ID with no record since the reset
+restores a zero history, as the reset left it.
 
 Age is measured from the allocation pointer. An ID ``x`` is older than ``y``
 when ``(next - 1 - x) mod 64`` is larger than ``(next - 1 - y) mod 64``, with
@@ -293,10 +311,10 @@ its ID did not know a branch at that slot. The key is ``(B, slot)``.
 Shadow buffer
 ~~~~~~~~~~~~~
 
-``SHADOW_DEPTH`` entries of valid, retired, ID, table, index (9 bits), slot
-and counter. A lookup's search in n+2 looks for each table and slot (40 keys)
-at the lookup's own index (``bidx`` for the base table). Each key has at most
-one entry, so the result is a found bit and a counter per key.
+``SHADOW_DEPTH`` (40) entries of valid, retired, ID, table, index (9 bits),
+slot and counter. A lookup's search in n+2 looks for each table and slot
+(40 keys) at the lookup's own index (``bidx`` for the base table). Each key has
+at most one entry, so the result is a found bit and a counter per key.
 
 An execute resolution writes it when the branch is conditional and was the
 predicted branch of its ID (metadata known, at the same slot). It records the
@@ -317,6 +335,13 @@ when a resolution arrives:
 * With no key match and no free entry, the youngest unretired entry is
   replaced when it is younger than the resolution. Otherwise the resolution is
   dropped. Retired entries count as the oldest.
+
+The youngest unretired entry comes from a registered table of pairwise age
+bits, one bit for each pair of entries (120 in the shadow BTB, 780 in the
+shadow buffer). A write refreshes the bits of the entry it writes. Two
+unretired entries keep their order while both are valid, because their IDs
+stay inside the window of outstanding IDs, so no other update is needed, and
+the write cycle compares each entry only with the new resolution.
 
 An older entry survives every flush that a younger one survives, so keeping
 the older one is retire-safe, and a lookup finds one entry per key with no age
@@ -351,9 +376,10 @@ e+2     dropped again when a flush registered at the edge ending e+1 squashes
 ======  ========================================================================
 
 A flush squashes a resolution when its ID lies in the flush window, or equals
-``flush_id`` with a slot above ``flush_slot``. A write whose ID is retired by
-a commit at the same edge is written as retired, so it is freed one edge later
-together with that commit's macro write.
+``flush_id`` with a slot above ``flush_slot``. A write whose e+2 cycle is the
+c+1 cycle of its ID's commit (a resolution one cycle before the beat) is
+written as retired, so it is freed one edge later together with that commit's
+macro write.
 
 
 Commit write set
@@ -416,7 +442,8 @@ Initialisation pass
 After the core reset ends, the block writes zero with a full mask to words 0
 to 127 of all 17 macros, one word a cycle. ``fetch_ready`` and
 ``commit_ready`` stay low until the pass is done, and flush and execute
-resolutions are ignored. The exact cycles are in ``interface.rst``.
+resolutions are ignored. The exact cycles are in the interface document
+(Resets).
 
 
 Clocking
@@ -430,17 +457,19 @@ Clocking
   a ``clk`` period. The phase flop leaves the block as ``s_axi_phase``, so the
   AXI master can find the ``axi_clk`` edges. ``axi_clk`` is a generated clock,
   and the paths between the two clocks are synchronous and timed.
-* The divider is held by neither reset alone. It is cleared for one cycle on
-  the ``clk`` edge after both resets are first seen asserted together (the core
-  side from the ``clk`` synchroniser of ``rst_n``, the AXI side from a second
-  ``clk`` synchroniser of ``axi_rst_n``), and runs otherwise. An AXI reset alone
-  therefore never stops the clock of its own synchroniser, and a core reset
-  alone never stops the AXI port.
+* Neither reset alone holds the divider. While both resets are seen asserted
+  together (the core side from the ``clk`` synchroniser of ``rst_n``, the AXI
+  side from a second ``clk`` synchroniser of ``axi_rst_n``), the phase flop is
+  held at 0 and the gate is held open, so ``axi_clk`` follows ``clk`` and the
+  AXI synchroniser and registers see every ``clk`` edge. An AXI reset alone
+  therefore never stops the clock of its own synchroniser, a core reset alone
+  never stops the AXI port, and the phase is known from the first joint reset
+  on, in four-state simulation too.
 * In ``scan_mode`` the gate's test enable holds it open, so the AXI flops shift
   on ``clk``.
 
-Clock tree targets
-~~~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
 =============================================  ===============
 sink                                           target
@@ -453,14 +482,31 @@ clock pin slew at the typical corner           at most 60 ps
 port registers, from the mean arrival          within 30 ps
 =============================================  ===============
 
-The macro model gives no internal insertion, so we assume 50 ps inside each
-macro and reach its pin by 300 ps, keeping the internal clock under the
-350 ps cap. This 50 ps is an estimate. The macro clock pins (25 fF each) are
-ungated sinks of the register tree, hung on it after the tree is built,
-and ``ren_in`` and ``wen_in`` stop their accesses. An ICGx1 in front of a macro
-pin would give 186 ps of delay and 370 ps of slew at SS. The fetch and decode
-neighbours are built to the same insertion, so paths across the north edge
-are budgeted as balanced.
+The tree is built from LVT buffers, which the specification does not limit,
+and the tree builder is asked for 60 ps of skew. The SRAM model gives no
+internal insertion, so we assume 50 ps inside each SRAM and reach its pins
+that much earlier than the flops. This 50 ps is an estimate.
+
+The SRAM clock pins (25 fF each) and the sensor's clock pin are ungated sinks,
+and ``ren_in`` and ``wen_in`` stop the SRAM accesses. An ICGx1 in front of an
+SRAM would give 186 ps of delay and 370 ps of slew at SS. The tree builder
+would give these pins a tree of their own, clocked well apart from the flops,
+so they are taken off the clock net before the tree is built and hung on the
+register tree afterwards:
+
+* each SRAM and the sensor get an LVT buffer of their own beside their clock
+  pins
+* the buffer's input joins the ungated tree net, nearest to the macro, whose
+  arrival brings the pins to their target, and two more passes move it to the
+  net that corrects the measured error
+* the SRAM pins are due 50 ps before the mean arrival at the flops, and never
+  after 265 ps, which leaves 35 ps of the 300 ps for routing
+* the sensor, which has no inner insertion, is due at the mean arrival of the
+  flops.
+
+The fetch and decode neighbours are built to the same insertion, so paths
+across the north edge are budgeted as balanced. The measured insertion is in
+the section Targets.
 
 
 Resets
@@ -471,28 +517,36 @@ two-flop synchroniser (``bpu_sync``, no reset) in its own domain. They act
 synchronously, because the ASAP7 scan flops have no asynchronous reset. A core
 reset returns every ``clk`` register to reset and restarts the initialisation
 pass. An AXI reset returns the AXI registers to their reset values. What each
-reset alone does at the ports is in ``interface.rst``. In ``scan_mode`` the
-synchronisers are bypassed and the raw reset inputs act directly.
+reset alone does at the ports is in the interface document (Resets). In
+``scan_mode`` the synchronisers are bypassed and the raw reset inputs act
+directly.
 
 
 DFT
 ---
 
 * Every flop is an SDFH scan flop. The netlist's DFFHQN flops are swapped for
-  SDFH flops after the floorplan, and the chains are stitched by location after
-  the first global placement.
-* There are 16 chains of about 790 flops each (12,600 flops estimated), so one
-  load takes about 7.9 us at the 10 ns shift clock.
+  SDFH flops of the same drive after the floorplan, so the die is sized from
+  the scan netlist.
+* There are 16 chains of about 698 flops (11,164 in all), so one load takes
+  about 7.0 us at the 10 ns shift clock.
+* The chains are stitched by location after the first global placement. The
+  walk takes the flops of one clock gate after another, each gate's flops in
+  nearest-neighbour order and the gates in a serpentine over the die, with the
+  ungated flops grouped by 16 um tile, so that most links join flops of one
+  tree branch and need no hold buffer. The walk is cut into 16 chains of equal
+  length.
 * Each stage drives the next from QN, so each stage inverts. A bit shifted in
   reaches ``scan_out`` after as many shifts as its chain has flops, complemented
   when that number is odd.
-* The AXI-domain flops form the last part of their chains. A lockup latch
-  (DLLx1, open while its clock is low) sits between the last ``clk`` flop and
-  the first AXI flop, because the AXI flops are clocked up to 70 ps later in
-  shift mode.
+* The AXI-domain flops lead the one chain whose part of the walk lies nearest
+  to them. A lockup latch (DLLx1, open while its clock is low) on ``axi_clk``
+  follows the last of them, because the ``clk`` flops behind it hang on
+  another tree.
 * No chain ends on the first stage of a synchroniser.
 * ``scan_en`` drives every scan enable and the test enable of every clock gate
-  except the divider's. It gets its own buffer tree.
+  except the divider's. It gets its own buffer tree, a leaf buffer for each
+  8 um tile of loads and a trunk buffer for each 32 um tile of leaves.
 * ``scan_mode`` bypasses the reset synchronisers and opens the divider gate.
 
 
@@ -505,15 +559,17 @@ sit on its west edge, its supply pins ``VDD_SNS`` and ``VSS`` are wide M5
 stripes, and it blocks M1 to M4. We write its LEF, its Liberty views (SS, TT
 and FF) and its model.
 
-* Its clock pin is a sink of the register tree.
+* Its clock pin is hung on the register tree with the SRAMs' (section Clock
+  tree).
 * ``trim`` comes from the ``TRIM`` register on ``axi_clk`` and is timed against
   the sensor's ``clk`` pin.
 * ``alert`` is a clocked output of the sensor and reaches ``droop_alert``
-  through one buffer, with no register. The alert pin cannot start a timing
-  path, so the constraint bounds the path from ``u_droop_sensor/clk`` with
-  ``-ignore_clock_latency`` at 120 ps plus the view's clock-to-alert delay (40,
-  30 and 20 ps at SS, TT and FF). Our own script reports the pin-to-port delay
-  through ``u_droop_sensor/alert`` on the routed block.
+  through one buffer at the port, with no register. The alert pin cannot start
+  a timing path, so the constraint bounds the path from ``u_droop_sensor/clk``
+  with ``-ignore_clock_latency`` at 120 ps plus the view's clock-to-alert delay
+  (51, 37 and 28 ps at SS, TT and FF, at 50 ps of clock slew and 4 fF). Our
+  own script (``checks/alert_delay.tcl``) reports the pin-to-port delay through
+  ``u_droop_sensor/alert`` on the routed block.
 * No cell may sit within its 2 um ring, and it must lie within 25 um of the
   tagged-table compare logic.
 
@@ -528,22 +584,19 @@ The core area is the area of every instance over 54% starting utilization,
 taken from the scan-swapped netlist at the floorplan. The die is 1.6 times as
 wide as it is tall and the core sits 2.16 um (eight rows) inside it. The core
 height is rounded to whole rows (0.27 um) and its width to whole sites
-(0.054 um). The figures below rest on an estimated cell area and on the macro
-abstract, so they are estimates until the first synthesis.
+(0.054 um), which leaves the outline at 1.597 to 1. The figures are those of
+the 45,110-cell netlist in ``layout_r13_final``.
 
 ====================================================  ==================
 quantity                                              value
 ====================================================  ==================
-flops (records 8,256, shadow BTB 1,616, shadow         about 12,600
-buffer 832, pipeline and commit 1,600, AXI 300)
-flop area at 0.3645 um2 (SDFHx1)                      4,590 um2
-other cells, about 35,000 at 0.08 um2                 2,800 um2
-standard-cell area                                    about 7,400 um2
-macros, 17 x 280.9 um2 (8.36 x 33.6 um)               4,775 um2
-sensor, 12 x 10 um                                    120 um2
-core area, (7,400 + 4,775 + 120) / 0.54               22,770 um2
-core, width by height                                 192.1 x 118.5 um
-die, width by height                                  196.4 x 122.9 um
+standard cells after the scan swap                    7,718.4 um2
+SRAMs, 17 x 280.9 um2 (8.36 x 33.6 um)                4,775.2 um2
+sensor, 12 x 10 um                                    120.0 um2
+all instances                                         12,613.6 um2
+core area before rounding, 12,613.6 / 0.54            23,358 um2
+core, width by height                                 194.4 x 120.15 um
+die, width by height                                  198.72 x 124.47 um
 ====================================================  ==================
 
 Macros
@@ -551,16 +604,18 @@ Macros
 
 All pins of ``fakeregfile_128x64`` are on its west edge on M4, so each macro is
 placed R0 (pins west) or MY (pins east), and every pin edge faces a channel of
-logic. The macros stand in columns of three, 3 x 33.6 = 100.8 um tall, centred
-in the 118.5 um core (8.64 um below, 9.09 um above).
+logic. The macros stand in columns of three, 3 x 33.6 = 100.8 um tall, in rows
+at y = 10.8, 44.4 and 78.0 um on a 2.16 um grid (8.64 um of core below them,
+10.71 um above).
 
-On each side the outer two columns face each other across an 18 um channel,
-and the inner column stands back to back with the middle one and faces the
-core. The channel width is the larger of two needs: the sensor with its ring
-(12 + 2 x 2 = 16 um) must fit in the west channel, and rows of at least 14 um
-must remain between the 2 um macro row halos, because shorter rows beside a
-macro get no tap cells. The core between the inner columns is then
-192.1 - 6 x 8.36 - 2 x 18 = 105.9 um wide.
+On each side the outer two columns face each other across a channel, and the
+inner column stands back to back with the middle one and faces the core. The
+east channel is 18 um, which keeps rows of at least 14 um between the 2 um
+macro row halos, because shorter rows beside a macro get no tap cells. The
+west channel is 24 um. It holds the sensor with its ring (16 um), and the
+middle column's pins beside the sensor need about 4 um of channel to be
+entered on M4 (``layout_r10_hold_margin``). The core between the inner columns
+is about 102 um wide.
 
 The top row holds ``lo`` macros (slots 0 to 3), the bottom row ``hi`` macros
 (slots 4 to 7), and the middle row table T4, the base table and BTB way 3.
@@ -575,6 +630,13 @@ east inner  R0       core                      btb2_lo       none          btb2_
 east mid    MY       east channel              btb1_lo       btb3_hi       btb1_hi
 east outer  R0       east channel              btb0_lo       btb3_lo       btb0_hi
 ==========  =======  ========================  ============  ============  ============
+
+The SRAM pins are 24 nm squares at the macro edge, under an M1 to M3
+obstruction and beside an M4 obstruction and the M4 supply pins. Each column
+is therefore shifted by less than one M5 track (48 nm) so that its pins lie
+midway between two M5 tracks, columns that stand back to back keep 0.1 um
+apart, and M5 is closed over the first 0.3 um inside each pin edge. The router
+then enters every pin along M4 from outside the macro.
 
 Logic placement
 ~~~~~~~~~~~~~~~
@@ -591,12 +653,11 @@ Sensor
 ~~~~~~
 
 The sensor stands R0 (pins west) in the west channel at mid height, among the
-tagged-table compare logic, centred between the outer and middle columns. It
-has 1 um to spare on each side of its 2 um ring, and its west edge is about
-13.5 um from the die's west edge. The alert wire to its port is therefore
-about 14 um with one buffer, an estimated 40 ps against 120 ps. A placement
-blockage covers the ring, and the compare cells of that row of macros sit
-above and below it, within 25 um.
+tagged-table compare logic, centred between the outer and middle columns with
+its lower left corner at (16.56, 56.16) um. Its 2 um ring leaves 4 um to the
+columns on each side, and its west edge is 16.56 um from the die's west edge.
+A placement blockage covers the ring, and the compare cells of that row of
+macros sit above and below it, within 25 um.
 
 Pins
 ~~~~
@@ -612,9 +673,12 @@ west       ``s_axi_*``, ``droop_alert``,               115
 east       ``scan_*``                                  34
 =========  =========================================  ========
 
-Pins on the west and east edges are on M4, and pins on the north and south
-edges on M5. Signals route on M1 to M7,
-and M8 and M9 carry supply only.
+Pins on the west and east edges are on M6, which passes over the SRAM columns
+that stand at those edges, and pins on the north and south edges are on M5.
+The west pins stand at fixed places, one every eleventh M6 track (0.704 um) in
+name order, with ``droop_alert`` in the middle at the height of the sensor's
+alert pin. Signals route on M2 to M7, M1 is used inside the cells only, and M8
+and M9 carry supply only.
 
 
 Power
@@ -626,15 +690,20 @@ Grid
 * Rails on M1 and M2 along the rows (0.54 um pitch).
 * VDD and VSS straps on M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and
   M7 (0.544 um at 10.8 um).
-* Over the macros, M5 straps of 0.12 um at a 2.16 um pitch cross their M4
-  supply pins and meet the M6 straps.
+* Over the SRAMs, M5 straps of 0.12 um at a 1.08 um pitch cross their M4
+  supply pins, and M7 straps of 0.544 um at a 2.7 um pitch carry the current
+  from the M6 straps up to M8, since the core's M7 pitch leaves an SRAM column
+  with one M7 strap of each net or none.
 * A dense M8 and M9 mesh of 1.6 um straps at an 8 um pitch. The M9 straps are
   the block's supply pins.
-* ``VDD_SNS`` has M8 and M9 straps of its own over the sensor, and so does the
-  sensor's ``VSS``. Each sensor M5 pin is crossed by two M8 straps of its net,
-  which gives it two via stacks of at least two cuts a level. The core straps
-  on M5 to M9 stop at the sensor's ring, which keeps VDD and VSS off its pins.
-  No standard cell connects to ``VDD_SNS``.
+* ``VDD_SNS`` and the sensor's ``VSS`` have M8 straps (1.0 um at 4.8 um) and
+  M9 straps (1.6 um at 8 um) of their own over the sensor, and those M9 straps
+  are block pins too. Each sensor M5 pin is crossed by two M8 straps of its
+  net, each with a via stack of several cuts a level.
+* The core's VDD and VSS straps on M5 to M8 are cut back to the sensor's
+  2 um ring, which keeps them off its pins. The sensor's ``VSS`` joins the
+  core's on M9, where the core VSS strap in line with it is bridged across the
+  sensor. No standard cell connects to ``VDD_SNS``.
 
 IR budget
 ~~~~~~~~~
@@ -642,8 +711,8 @@ IR budget
 The limit is 2% static drop on each of VDD, VSS and ``VDD_SNS``, measured from
 the block's M9 pins. Sign-off computes power and drop at the typical corner, so
 2% is 14.0 mV of 0.70 V. We count 2.0 mW for each macro and 0.4 mW for the
-sensor. The cell power is our estimate until the first power run on the
-workload.
+sensor. The cell power below is our estimate, because sign-off's power check
+has not yet read the routed netlist.
 
 =============================  ==========  ===========  ==============
 load                           power       current      allowed R
@@ -667,8 +736,8 @@ VSS drop at that point.
 
 For a macro we give the via stacks from M9 to M5 4 mV of the 14 mV, so they
 must stay under 1.4 ohm, which takes the equivalent of 25 single-cut stacks
-on each net. The M4-to-M5 cuts of the macro grid (11.8 ohm each, about 85 per
-net and macro) come to 0.14 ohm, or 0.4 mV.
+on each net. The M4-to-M5 cuts of the macro grid (11.8 ohm each, about 170 per
+net and macro at the 1.08 um strap pitch) come to under 0.1 ohm, or 0.2 mV.
 
 The chip grid above the block drops its own share before the M9 pins, and the
 two add.
@@ -698,39 +767,93 @@ s_axi_phase         clk       40    470.4             518
 
 ``droop_alert`` has no clock and is bounded at 120 ps from the sensor pin. The
 resets are asynchronous and bounded at one ``clk`` period to the first
-synchroniser stage. In ``shift`` the scan ports and resets take 40% of the
-10 ns period.
+synchroniser stage. In ``shift`` the scan ports, the resets and the functional
+ports take 40% of the 10 ns period.
 
 
 Targets
 -------
 
-=================================================  ===================================
-target (from the specification's Targets)          measured by
-=================================================  ===================================
-setup and hold clean at SS with 5% OCV             sign-off slack, every mode
-hold clean at FF                                   sign-off slack, fast corner
-SLVT at most 25% of cells, LVT unrestricted        our Vt count on the final netlist
-clock insertion at most 350 ps (420 ps behind      our insertion and skew report on
-the divider), skew at most 80 ps                   the routed block
-sensor alert to port at most 120 ps                sign-off slack on the bound, and
-                                                   our alert report on the routed block
-static IR drop at most 2% on each rail, the        sign-off ir
-sensor's included (2.0 mW a macro, 0.4 mW sensor)
-one lookup and one prediction a cycle              the workload's ``lookup_rate_pct``
-prediction at most 5 cycles after the address      bench, against the reference model
-flush squashes younger shadow state in the next    bench, against the reference model
-cycle
-no main-table write from an uncommitted branch     the workload, every macro write checked
-=================================================  ===================================
+Each figure is given with the run that made it. Paths that meet an SRAM are
+timed on its typical-only view, derated by 10% each way, so their slack and the
+SRAM pin arrival are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - target (from the specification's Targets)
+     - measured by
+     - result
+   * - setup and hold clean at SS with 5% OCV
+     - sign-off slack, every mode
+     - ``func``: setup +46.6 ps, hold +27.6 ps. ``shift``: hold -69.2 ps on
+       12 ``scan_in`` paths (``signoff_r1_first_whole``)
+   * - hold clean at FF
+     - sign-off slack, fast corner
+     - ``func`` +10.2 ps, ``shift`` -46.7 ps (``signoff_r1_first_whole``)
+   * - SLVT at most 25% of cells, LVT unrestricted
+     - ``checks/slvt_share.tcl`` on the final layout
+     - 5.4% (``layout_r13_final``)
+   * - clock insertion at most 350 ps (420 ps behind the divider), skew at
+       most 80 ps
+     - ``checks/clock_tree.tcl`` on the routed block, sign-off's clocks check
+     - flops by 272.4 ps, AXI flops by 262.0 ps, SRAM pins by 210.7 ps
+       (estimate), sensor 247.9 ps; skew 35.1 ps on ``clk`` with the SRAMs'
+       assumed 50 ps, 4.9 ps on ``axi_clk`` (``layout_r13_final``). Sign-off:
+       mean arrival 252 ps on ``clk`` and 258 ps on ``axi_clk``, skew 36 ps,
+       clock slew 29 ps (``signoff_r1_first_whole``)
+   * - sensor alert to port at most 120 ps
+     - ``checks/alert_delay.tcl``, and sign-off slack on the bound
+     - 41.7 ps (``layout_r13_final``), +80.5 ps of slack
+       (``signoff_r1_first_whole``)
+   * - sensor within 25 um of the compare logic, 2 um ring and M1 to M4 kept
+       clear
+     - ``checks/sensor_keepout.tcl``
+     - pass (``layout_r13_final``)
+   * - sensor supply on straps of its own, shared with no cell
+     - ``checks/sensor_supply.tcl``
+     - pass: 2 ``VDD_SNS`` M9 pins, no other pin on ``VDD_SNS``, no core
+       strap over the sensor (``layout_r13_final``)
+   * - static IR drop at most 2% on each rail, the sensor's included
+     - sign-off ir
+     - not measured yet: sign-off could not read the routed netlist
+       (``signoff_r1_first_whole``)
+   * - 54% utilization at the floorplan, outline 1.6 to 1
+     - ``checks/utilization.tcl``
+     - 54.0%, 1.597 to 1 (``layout_r3_real_netlist``)
+   * - one lookup and one prediction a cycle
+     - the workload's ``lookup_rate_pct``
+     - 100 (``signoff_r1_first_whole``)
+   * - prediction at most 5 cycles after the address, flush squashes younger
+       shadow state in the next cycle, no main-table write from an
+       uncommitted branch
+     - the testbench, against the reference model in every cycle, with every
+       macro write and read checked
+     - all 12 runs pass (``signoff_r1_first_whole``)
 
 
 Size
 ----
 
-We expect about 12,600 flops and 25,000 to 35,000 other cells, near the
-specified 50,000. ``SHADOW_DEPTH`` moves the count by about 200 cells an entry
-and is set after the first synthesis to come nearest 50,000.
+``SHADOW_DEPTH`` is 40, the top of the accepted 24 to 40. An entry costs about
+640 cells, most of it in the pairwise age bits and the per-table search.
+Synthesis gives 39,925 cells at 32 entries and 45,080 at 40
+(``synth_shadow_depth``), so even 40 stays under the specified 50,000.
+
+==============================================  =========
+flops at 40 entries                             count
+==============================================  =========
+per-ID records and their flags                  5,376
+shadow BTB, with 120 age bits                   1,736
+shadow buffer, with 780 age bits                1,820
+the rest (pipeline, execute, commit, AXI)       2,232
+all, as synthesized                             11,164
+==============================================  =========
+
+Placement, the clock tree, the scan enable tree and hold repair bring the
+block to 60,987 cells and 9,117 um2 of cell area, about 60% of the core
+(``layout_r13_final``).
 
 
 RTL freeze
