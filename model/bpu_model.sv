@@ -325,6 +325,7 @@ module bpu_model #(
   logic [3:0]  w_strb;
 
   logic        status_clear;
+  logic        status_clear_q = 1'b0;  // the clear reaches alert_seen one clk edge after the write edge
   logic        lookup_accept;
   logic        flush_accept;
   logic        commit_accept;
@@ -425,6 +426,21 @@ module bpu_model #(
       end
     end
     return result;
+  endfunction
+
+  // The reads of read_tables() as the macros see them: both tagged halves, the base word and the addressed BTB half.
+  function automatic void log_reads(hashed_t hashed);
+    logic [42:0] block;
+    logic [7:0]  set;
+    block = hashed.lookup.addr[47:5];
+    set = block[7:0];
+    for (int t = 1; t <= 4; t++) begin
+      bpu_tb_pkg::model_read(macro_name(tage_macro(t, 3'd0)), int'(hashed.index[t]));
+      bpu_tb_pkg::model_read(macro_name(tage_macro(t, 3'd4)), int'(hashed.index[t]));
+    end
+    bpu_tb_pkg::model_read(macro_name(BASE_MACRO), int'(block[8:2]));
+    for (int way = 0; way < 4; way++)
+      bpu_tb_pkg::model_read(macro_name(btb_macro(way, set[7])), int'(set[6:0]));
   endfunction
 
   // Per-slot provider, alternate and allocation choice, and the main BTB winner (cycle n+3).
@@ -575,6 +591,12 @@ module bpu_model #(
                                 write_mask[index]);
       end
     end
+
+    // MACRO READS
+    // The index registers drive the read pins through the whole cycle, so the lookup in n+2 reads at this
+    // edge even when a flush at this edge drops it or the core reset has just been asserted.
+    if (stage_hashed.lookup.valid)
+      log_reads(stage_hashed);
 
     if (core_rst) begin
       init_count <= '0;
@@ -951,9 +973,12 @@ module bpu_model #(
       count_flushes <= count_flushes + 32'(flush_accept);
       count_alerts <= count_alerts + 32'(alert && !alert_q);
       alert_q <= alert;
-      alert_seen <= (alert_seen && !status_clear) || alert;
+      alert_seen <= (alert_seen && !status_clear_q) || alert;
     end
   end
+
+  always @(posedge clk)
+    status_clear_q <= status_clear;
 
   // AXI REGISTERS (axi_clk domain, one clk edge in two)
   logic        ar_pending = 1'b0;

@@ -16,15 +16,19 @@ module fakeregfile_128x64 (
   // READ PORT
   // Both ports update with nonblocking assignments, so a read and a write of one
   // word at the same edge return the old word whichever clock is seen first.
-  // An unknown enable or address reads as unknown data.
+  // An unknown enable or address reads as unknown data and is reported as a
+  // read of an unknown word.
   always_ff @(posedge rclk) begin
     if ($isunknown(ren_in)) begin
       rdata_out <= 'x;
+      bpu_tb_pkg::sram_read($sformatf("%m"), bpu_tb_pkg::UNKNOWN_ADDRESS);
     end else if (ren_in) begin
       if ($isunknown(raddr_in)) begin
         rdata_out <= 'x;
+        bpu_tb_pkg::sram_read($sformatf("%m"), bpu_tb_pkg::UNKNOWN_ADDRESS);
       end else begin
         rdata_out <= mem[raddr_in];
+        bpu_tb_pkg::sram_read($sformatf("%m"), 32'(raddr_in));
       end
     end
   end

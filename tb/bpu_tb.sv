@@ -347,6 +347,15 @@ module bpu_tb;
   int droop_pct;
   int retire_flush_pct;
   int garbage_pct;
+  int flush_delay_max;   // below 0: follows exe_delay_max
+  int coalesce_pct;      // chance that a discarded ID gets no beat of its own
+  bit exe_hold;          // resolutions wait in the pool
+  bit commit_lockstep;   // branch beats wait for a lookup of their block
+  int lockstep_lag;      // cycles from a beat to the lookup of the next ID's block
+  int accept_cycle [8];  // recent accepted lookups, by cycle
+  logic [42:0] accept_block [8];
+  int exe_young_pct;     // chance that the youngest eligible resolution goes first
+  int probe_pct;         // chance of an off-path lookup of another block
   bit commit_hold;
   bit flush_hold;
 
@@ -378,6 +387,7 @@ module bpu_tb;
   int n_alerts;
   int n_discarded;
   int n_stale;
+  int n_coalesced;
   int last_commit_cycle;
   int stall_phase;
   int stall_count;
@@ -559,6 +569,46 @@ module bpu_tb;
       else add_branch(b, s, 1, region_addr(rnd(blocks), rnd(8)), 0, 0);
     end
     add_branch(blocks - 1, 7, 3, region_addr(0, 0), 0, 0);
+  endfunction
+
+  // Chain region: each block ends in one taken branch to the next block, so the path runs through every block
+  // in order and a whole pass fits in the ID window. Targets at offset 0 of the next block are sequential
+  // and cost no redirect. Some blocks also hold a rarely taken branch below the chain branch.
+  function automatic void make_chain_region(logic [42:0] base, int blocks, int jump_pct, int bias, int offset_pct,
+                                            int second_pct);
+    prog_kind.delete();
+    prog_target.delete();
+    prog_bias.delete();
+    prog_trip.delete();
+    prog_count.delete();
+    region_base = base;
+    region_blocks = blocks;
+    for (int b = 0; b < blocks - 1; b++) begin
+      int s;
+      logic [47:0] target;
+      s = rnd(8);
+      target = region_addr(b + 1, chance(offset_pct) ? rnd(8) : 0);
+      if (chance(jump_pct)) add_branch(b, s, 3, target, 0, 0);
+      else add_branch(b, s, 1, target, bias, 0);
+      if (s > 0 && chance(second_pct)) add_branch(b, rnd(s), 1, region_addr(b + 2, rnd(8)), 10, 0);
+    end
+    add_branch(blocks - 1, 7, 3, region_addr(0, 0), 0, 0);
+  endfunction
+
+  // Loop chain region: a chain of conditional branches over blocks 0 to first - 1, whose last one loops back
+  // over its last back blocks once, then a jump from block first to block 0. The loop revisits the youngest
+  // lookups of a pass with the same history, so their shadow buffer keys are looked up again.
+  function automatic void make_loop_chain_region(logic [42:0] base, int first, int back);
+    prog_kind.delete();
+    prog_target.delete();
+    prog_bias.delete();
+    prog_trip.delete();
+    prog_count.delete();
+    region_base = base;
+    region_blocks = first + 1;
+    for (int b = 0; b < first - 1; b++) add_branch(b, rnd(8), 1, region_addr(b + 1, 0), 100, 0);
+    add_branch(first - 1, rnd(8), 2, region_addr(first - back, 0), 0, 2);
+    add_branch(first, 7, 3, region_addr(0, 0), 0, 0);
   endfunction
 
   function automatic bit branch_at(logic [42:0] block, int slot);
@@ -795,6 +845,16 @@ module bpu_tb;
     end
   endfunction
 
+  // MACRO READS
+  // Every lookup reads its 13 macro words at the edge ending its n+2, and nothing else is read.
+  function automatic void check_reads();
+    if (!check_on) begin
+      bpu_tb_pkg::clear_reads();
+      return;
+    end
+    if (bpu_tb_pkg::check_reads() != 0) fail("macro reads differ from the model (see above)");
+  endfunction
+
   // PORT ID ACCOUNTING
   function automatic void check_readies();
     int outstanding;
@@ -915,6 +975,7 @@ module bpu_tb;
     end
 
     rec_kind[id] = KIND_RESOLVED;
+    path_count++;
     if (!dev) begin
       rec_next_pc[id] = ptarget;
       arch_pc = ptarget;
@@ -937,7 +998,7 @@ module bpu_tb;
       r = rnd(100);
       f.on_commit = 0;
       f.delay = 0;
-      f.due = cyc + rnd(exe_delay_max + 2);
+      f.due = cyc + rnd((flush_delay_max < 0 ? exe_delay_max : flush_delay_max) + 2);
       if (r >= mode_exe_pct) begin
         f.on_commit = 1;
         f.delay = (r < mode_exe_pct + mode_commit_pct) ? 0 : 1 + rnd(3);
@@ -1116,6 +1177,79 @@ module bpu_tb;
     return f;
   endfunction
 
+  // SHADOW ROUNDS
+  int round_state;
+  int round_count;
+  int round_mark;
+  int path_count;        // lookups resolved on the program path
+  int passes_left;
+  int pass_length;
+  bit loop_round;
+  int walk_start;
+
+  // Order the waiting resolutions for a full shadow buffer: those that write no counter first, then the
+  // youngest forty counter writes, and last the older ones, each of which replaces the youngest entry. The
+  // youngest writes take the entries from first_victim on, youngest first, so the replacements walk through
+  // those entries.
+  function automatic void plan_exe_order(int first_victim);
+    int other [$];
+    int writes [$];
+    int young [$];
+    int old [$];
+    int fill [40];
+    int fill_count;
+    int walk;
+    int start;
+    int position;
+    foreach (exe_pool[i]) begin
+      if (exe_pool[i].cond && rec_meta[exe_pool[i].id][3] && rec_meta[exe_pool[i].id][2:0] == exe_pool[i].slot)
+        writes.push_back(i);
+      else
+        other.push_back(i);
+    end
+    writes.sort() with ((exe_pool[item].id - port_oldest) & 63);
+    fill_count = (writes.size() < 40) ? writes.size() : 40;
+    foreach (writes[i]) begin
+      if (i < writes.size() - fill_count) old.push_back(writes[i]);
+      else young.push_front(writes[i]);
+    end
+    walk = (old.size() < fill_count) ? old.size() : fill_count;
+    start = (first_victim + walk <= fill_count) ? first_victim : fill_count - walk;
+    for (int f = 0; f < fill_count; f++) fill[f] = -1;
+    for (int i = 0; i < walk; i++) fill[start + i] = young.pop_front();
+    young.shuffle();
+    for (int f = 0; f < fill_count; f++) if (fill[f] < 0) fill[f] = young.pop_front();
+    other.shuffle();
+    old.shuffle();
+    position = 1;
+    foreach (other[i]) exe_pool[other[i]].due = cyc + position++;
+    for (int f = 0; f < fill_count; f++) exe_pool[fill[f]].due = cyc + position++;
+    foreach (old[i]) exe_pool[old[i]].due = cyc + position++;
+  endfunction
+
+  // In lock-step, fetch looks up a block again only when its last lookup is the oldest outstanding one, and
+  // that lookup commits a few cycles after the new one. Every beat then lands while a lookup of its own
+  // block is in flight, and the next lookup searches the entries of the next oldest ID.
+  function automatic bit lockstep_fetch_ok(logic [42:0] block);
+    if (cyc - last_commit_cycle > 40) return 1;
+    for (int i = 1; i < order.size(); i++)
+      if (rec_kind[order[i]] != KIND_DISCARDED && rec_addr[order[i]][47:5] == block) return 0;
+    return order.size() == 0 || rec_addr[order[0]][47:5] != block || cyc - last_commit_cycle > lockstep_lag;
+  endfunction
+
+  function automatic bit lockstep_ready(int id);
+    if (rec_kind[id] != KIND_RESOLVED || !rec_cbranch[id] || cyc - last_commit_cycle > 40) return 1;
+    for (int back = 1; back < 8; back++) begin
+      if (accept_cycle[(cyc - back) % 8] == cyc - back && accept_block[(cyc - back) % 8] == rec_addr[id][47:5])
+        return chance(50);
+    end
+    return 0;
+  endfunction
+
+  function automatic bit committable(int id);
+    return rec_arrived[id] && rec_exe_left[id] <= 0 && (rec_kind[id] == KIND_RESOLVED || rec_kind[id] == KIND_DISCARDED);
+  endfunction
+
   // CORE SIDE DRIVER
   bit force_retire_flush;
   logic [47:0] retire_flush_pc;
@@ -1160,10 +1294,14 @@ module bpu_tb;
     end
 
     // execute: any eligible resolution, in any order
-    foreach (exe_pool[i]) if (exe_pool[i].due <= cyc) eligible.push_back(i);
+    if (!exe_hold) foreach (exe_pool[i]) if (exe_pool[i].due <= cyc) eligible.push_back(i);
     if (eligible.size() > 0) begin
       exe_item_t e;
       pick = eligible[rnd(eligible.size())];
+      if (exe_young_pct > 0 && chance(exe_young_pct)) begin
+        foreach (eligible[i])
+          if (((exe_pool[eligible[i]].id - port_oldest) & 63) > ((exe_pool[pick].id - port_oldest) & 63)) pick = eligible[i];
+      end
       e = exe_pool[pick];
       exe_pool.delete(pick);
       exe_valid = 1;
@@ -1203,8 +1341,14 @@ module bpu_tb;
     // commit: oldest ID, in order, once it is resolved and executed
     if (!do_flush && !commit_hold && order.size() > 0 && !chance(commit_stall_pct)) begin
       int id;
+      // a discarded ID may be left to the next beat, which frees it with its own
+      while (order.size() > 1 && rec_kind[order[0]] == KIND_DISCARDED && rec_arrived[order[0]]
+             && committable(order[1]) && coalesce_pct > 0 && chance(coalesce_pct)) begin
+        void'(order.pop_front());
+        n_coalesced++;
+      end
       id = order[0];
-      if (rec_arrived[id] && rec_exe_left[id] <= 0 && (rec_kind[id] == KIND_RESOLVED || rec_kind[id] == KIND_DISCARDED)) begin
+      if (committable(id) && (!commit_lockstep || lockstep_ready(id))) begin
         void'(order.pop_front());
         commit_valid = 1;
         commit_id = 6'(id);
@@ -1212,6 +1356,7 @@ module bpu_tb;
         commit_now_id = id;
         n_commits++;
         last_commit_cycle = cyc;
+        if (commit_lockstep) lockstep_lag = rnd(3);
         have_committed = 1;
         last_committed = id;
         if (rec_kind[id] == KIND_RESOLVED && rec_cbranch[id]) begin
@@ -1271,11 +1416,21 @@ module bpu_tb;
   function automatic void drive_fetch();
     bit accepted;
     bit stale;
+    bit probe;
     stale = 0;
+    probe = 0;
     fetch_valid = 0;
     fetch_addr = {$urandom, $urandom};
     fetch_redirect = chance(50);
+    // Lookups offered while a core reset passes its synchroniser still transfer and get no prediction.
+    if (check_on && fetch_on && rst_n === 1'b0 && core_reset_cycle > 0 && cyc - core_reset_cycle < 2) begin
+      fetch_valid = 1;
+      fetch_addr = {fetch_pc[47:2], 2'(rnd(4))};
+      fetch_redirect = 1;
+      return;
+    end
     if (!check_on || !fetch_on || core_reset_left > 0) return;
+    if (commit_lockstep && !lockstep_fetch_ok(fetch_pc[47:5])) return;
     if (stale_left > 0) begin
       fetch_valid = 1;
       fetch_addr = stale_addr;
@@ -1286,6 +1441,12 @@ module bpu_tb;
       fetch_valid = 1;
       fetch_addr = {fetch_pc[47:2], 2'(rnd(4))};
       fetch_redirect = fetch_restart;
+      // a lookup of some other block in place of the next one: off-path, so fetch restarts after it
+      if (!fetch_restart && probe_pct > 0 && chance(probe_pct)) begin
+        fetch_addr = region_addr(rnd(region_blocks), rnd(8));
+        stale = 1;
+        probe = 1;
+      end
     end else if (flush_valid && chance(squash_redirect_pct)) begin
       fetch_valid = 1;
       fetch_addr = {fetch_pc[47:2], 2'(rnd(4))};
@@ -1299,6 +1460,8 @@ module bpu_tb;
     if (accepted) begin
       int id;
       pred_exp_t p;
+      accept_cycle[cyc % 8] = cyc;
+      accept_block[cyc % 8] = fetch_addr[47:5];
       id = next_id;
       next_id = (next_id + 1) & 63;
       rec_addr[id] = fetch_addr;
@@ -1313,6 +1476,7 @@ module bpu_tb;
       pred_exp.push_back(p);
       n_lookups++;
       if (rec_epoch[id] == -1) n_stale++;
+      if (probe) fetch_restart = 1;
       if (rec_epoch[id] == fetch_epoch) begin
         fetch_pc = next_block(fetch_addr);
         fetch_restart = 0;
@@ -1499,6 +1663,14 @@ module bpu_tb;
     droop_pct = 20;
     retire_flush_pct = 0;
     garbage_pct = 30;
+    flush_delay_max = -1;
+    coalesce_pct = 0;
+    exe_hold = 0;
+    exe_young_pct = 0;
+    probe_pct = 0;
+    commit_lockstep = 0;
+    lockstep_lag = 0;
+    foreach (accept_cycle[i]) accept_cycle[i] = -1;
     commit_hold = 0;
     flush_hold = 0;
     fetch_on = 1;
@@ -1510,14 +1682,16 @@ module bpu_tb;
         make_region(43'h12_3400, 96, 70, 15, 10, 30, 25);
       end
       "multi_branch": begin
-        make_region(43'h5_5000, 64, 85, 100, 10, 25, 20);
+        // the region wraps from the last block number to block 0
+        make_region(43'h7ff_ffff_ffe0, 64, 85, 100, 10, 25, 20);
       end
       "straight": begin
         run_cycles = 900;
         bubble_pct = 0;
         commit_stall_pct = 0;
         stale_pct = 0;
-        make_region(43'h7_0000, 256, 0, 0, 0, 0, 0);
+        // the block number carries from bit 6 to bit 42 half way through
+        make_region(43'h3ff_ffff_ff80, 256, 0, 0, 0, 0, 0);
       end
       "id_stall": begin
         run_cycles = 3000;
@@ -1536,9 +1710,13 @@ module bpu_tb;
       end
       "loop": begin
         stale_pct = 50;
+        probe_pct = 3;
         make_region(43'h4_2000, 32, 70, 20, 70, 15, 5);
       end
       "shadow_full": begin
+        run_cycles = 8600;
+        watchdog_cycles = 9000;
+        axi_pct = 0;
         exe_delay_max = 3;
         wrong_exe_pct = 100;
         commit_stall_pct = 0;
@@ -1572,7 +1750,7 @@ module bpu_tb;
         stale_pct = rnd(60);
         retire_flush_pct = rnd(2);
         axi_pct = 5;
-        make_region(43'(rnd(1 << 20) << 8), 32 + rnd(128), 40 + rnd(50), rnd(60), rnd(30), rnd(40), rnd(40));
+        make_region(43'({$urandom, $urandom}), 32 + rnd(128), 40 + rnd(50), rnd(60), rnd(30), rnd(40), rnd(40));
       end
       default: begin
         $display("BENCH FAIL unknown test '%s'", test);
@@ -1677,8 +1855,140 @@ module bpu_tb;
           end else if (stall_count > 60) stall_phase = 0;
         end
       end
+      "loop": begin
+        // commits pause now and then, so that loop branches are fetched again while their resolutions are
+        // still in the shadow structures
+        commit_hold = (t % 400) >= 250 && (t % 400) < 330;
+      end
       "shadow_full": begin
-        commit_hold = (t % 500) >= 100 && (t % 500) < 300;
+        // Rounds in fresh chain regions. In each held pass the commits wait and the resolutions wait until the
+        // pass is fetched. Then they arrive in a chosen order, so that the shadow structures fill with live
+        // entries and the older resolutions replace the youngest ones. The lookups that follow look up the
+        // entries again before any of them retires. STATUS is read often for the entry counts.
+        if (t % 40 == 0) axi_read(12'h008);
+        case (round_state)
+          0: if (t >= 200 && have_committed) begin
+            // one round with a trained pass, one loop round, one lock-step round, then rounds of first
+            // passes only
+            loop_round = round_count == 1;
+            if (round_count == 2) begin
+              // a loop of about 45 blocks, whose next pass comes within the 63 IDs
+              make_chain_region(43'({$urandom, $urandom}), 40 + rnd(6), 0, 100, 0, 0);
+              exe_delay_max = 4;
+              flush_delay_max = -1;
+              commit_stall_pct = 10;
+              round_state = 10;
+            end else begin
+              if (loop_round) begin
+                // 48 counter writes fill the shadow buffer and replace 8 entries, and the loop looks up the
+                // youngest 10 again within the 63 IDs
+                make_loop_chain_region(43'({$urandom, $urandom}), 48, 10);
+                pass_length = 48;
+                passes_left = 5;
+              end else begin
+                make_chain_region(43'({$urandom, $urandom}), 24 + rnd(8), 60, 90, 40, 40);
+                pass_length = region_blocks;
+                passes_left = (round_count == 0) ? 1 : 0;
+              end
+              commit_hold = 1;
+              exe_hold = 1;
+              path_count = 0;
+              exe_delay_max = 3;
+              flush_delay_max = 3;
+              commit_stall_pct = 0;
+              round_state = 1;
+            end
+            round_count++;
+            force_retire_flush = 1;
+            retire_flush_pc = region_addr(0, 0);
+            bubble_pct = 0;
+            coalesce_pct = 0;
+            round_mark = t;
+          end
+          1, 5: if (path_count >= pass_length || t - round_mark > 600) begin
+            fetch_on = 0;
+            round_state++;
+            round_mark = t;
+          end
+          2, 6: begin
+            if (t - round_mark == 8) begin
+              // misses of the first pass: mostly youngest first, so that every later one replaces
+              if (round_state == 2) exe_young_pct = 80;
+              // hits of a trained pass: a walk of replacements through the shadow buffer
+              else if (!loop_round) plan_exe_order(rnd(40));
+              else begin
+                plan_exe_order(walk_start);
+                walk_start = (walk_start + 8) % 40;
+              end
+              exe_hold = 0;
+            end
+            if (t - round_mark > 8 && exe_pool.size() == 0) begin
+              fetch_on = 1;
+              path_count = 0;
+              round_state++;
+              round_mark = t;
+            end
+          end
+          3: if (path_count >= 20 || t - round_mark >= 250) begin
+            // train the main tables on the region
+            commit_hold = 0;
+            exe_young_pct = 0;
+            exe_delay_max = 4;
+            flush_delay_max = -1;
+            bubble_pct = 5;
+            commit_stall_pct = 10;
+            round_state = (passes_left > 0) ? 4 : 8;
+            round_mark = (passes_left > 0) ? t : t - 100;
+          end
+          4: if (t - round_mark >= 300) begin
+            // drain, then start the held pass at block 0 with every ID free
+            fetch_on = 0;
+            if ((order.size() == 0 && have_committed) || t - round_mark >= 600) begin
+              force_retire_flush = 1;
+              retire_flush_pc = region_addr(0, 0);
+              fetch_on = 1;
+              commit_hold = 1;
+              exe_hold = 1;
+              path_count = 0;
+              bubble_pct = 0;
+              coalesce_pct = 0;
+              round_state = 5;
+              round_mark = t;
+            end
+          end
+          7: if (path_count >= 20 || t - round_mark >= 120) begin
+            // slow commits, with discarded IDs freed by the next beat
+            commit_hold = 0;
+            commit_stall_pct = 60;
+            coalesce_pct = 70;
+            exe_delay_max = 8;
+            round_state = 8;
+            round_mark = t;
+          end
+          8: if (t - round_mark >= 250) begin
+            if (passes_left > 1) begin
+              passes_left--;
+              commit_stall_pct = 10;
+              exe_delay_max = 4;
+              round_state = 4;
+              round_mark = t - 200;
+            end else begin
+              round_state = 0;
+            end
+          end
+          10: if (t - round_mark >= 700) begin
+            // the loop is trained: commits follow the refetches of their blocks
+            commit_lockstep = 1;
+            commit_stall_pct = 0;
+            round_state = 11;
+            round_mark = t;
+          end
+          11: if (t - round_mark >= 500) begin
+            commit_lockstep = 0;
+            round_state = 0;
+          end
+          default: ;
+        endcase
       end
       "axi": begin
         if (t == 30) begin
@@ -1746,6 +2056,12 @@ module bpu_tb;
           axi_read(12'h018);
           axi_rq[axi_rq.size() - 1].expect_zero = 1;
           axi_read(12'h008);
+          axi_read(12'h01c);
+          axi_rq[axi_rq.size() - 1].expect_zero = 1;
+          axi_read(12'h020);
+          axi_rq[axi_rq.size() - 1].expect_zero = 1;
+          axi_read(12'h014);
+          axi_rq[axi_rq.size() - 1].expect_zero = 1;
         end
         if (t == 1300) core_reset_left = 6;
       end
@@ -1823,6 +2139,7 @@ module bpu_tb;
       check_readies();
     end
     check_writes();
+    check_reads();
     if (init_active && d_commit_ready !== 1'b1) init_low_seen = 1;
     if (init_active && init_low_seen && check_on && d_commit_ready === 1'b1 && ready_prev === 1'b1) begin
       if (init_writes != 17 * 128) fail($sformatf("initialisation pass wrote %0d words, not %0d", init_writes, 17 * 128));
@@ -1850,9 +2167,11 @@ module bpu_tb;
     if (test == "init" && init_active) fail("initialisation pass never completed");
     $display("cycles %0d lookups %0d predictions %0d dropped %0d discarded %0d stale %0d commits %0d branch commits %0d",
              cyc, n_lookups, n_predictions, n_dropped, n_discarded, n_stale, n_commits, n_branch_commits);
+    $display("discarded IDs freed by a later beat %0d", n_coalesced);
     $display("flushes %0d exes %0d exe with squashing flush %0d, one before %0d, commit with flush %0d, writes %0d",
              n_flushes, n_exes, n_exe_squash_same, n_exe_squash_before, n_commit_flush_same, n_writes);
-    $display("axi reads %0d writes %0d, alert cycles %0d", n_axi_reads, n_axi_writes, n_alerts);
+    $display("axi reads %0d writes %0d, alert cycles %0d, macro reads checked %0d", n_axi_reads, n_axi_writes, n_alerts,
+             bpu_tb_pkg::reads_checked);
     $display("FIGURE cycles %0d", cyc);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -1920,6 +2239,7 @@ module bpu_tb;
     n_alerts = 0;
     n_discarded = 0;
     n_stale = 0;
+    n_coalesced = 0;
     last_commit_cycle = 0;
     stall_phase = 0;
     stall_count = 0;
@@ -1927,6 +2247,14 @@ module bpu_tb;
     exe_last_id = 0;
     force_retire_flush = 0;
     retire_flush_pc = 0;
+    round_state = 0;
+    round_count = 0;
+    round_mark = 0;
+    path_count = 0;
+    passes_left = 0;
+    pass_length = 0;
+    loop_round = 0;
+    walk_start = 0;
     w_busy = 0;
     r_busy = 0;
     aw_sent = 0;

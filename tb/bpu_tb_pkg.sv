@@ -57,16 +57,24 @@ package bpu_tb_pkg;
   endfunction
 
   // The instance name u_sram_NAME is tried first, so that "base" cannot match some other part of the path.
+  // Names already seen come from a table, because every lookup reports 13 reads.
+  string macro_seen[string];
+
   function automatic string macro_of(string where);
-    for (int index = 0; index < 17; index++) begin
-      if (contains(where, {"u_sram_", macro_name(index)}))
-        return macro_name(index);
-    end
-    for (int index = 0; index < 17; index++) begin
+    string name;
+    if (macro_seen.exists(where))
+      return macro_seen[where];
+    name = {"unknown(", where, ")"};
+    for (int index = 16; index >= 0; index--) begin
       if (contains(where, macro_name(index)))
-        return macro_name(index);
+        name = macro_name(index);
     end
-    return {"unknown(", where, ")"};
+    for (int index = 16; index >= 0; index--) begin
+      if (contains(where, {"u_sram_", macro_name(index)}))
+        name = macro_name(index);
+    end
+    macro_seen[where] = name;
+    return name;
   endfunction
 
   // LOGGING
@@ -137,6 +145,84 @@ package bpu_tb_pkg;
   function automatic void clear_writes();
     dut_writes.delete();
     model_writes.delete();
+  endfunction
+
+  // READ LOG
+  // A read with an unknown enable or address is logged at this address, which no macro has.
+  localparam int unsigned UNKNOWN_ADDRESS = 32'hffff_ffff;
+
+  typedef struct {
+    string       macro;
+    int unsigned addr;
+  } macro_read_t;
+
+  macro_read_t dut_reads[$];
+  macro_read_t model_reads[$];
+
+  bit          read_check_enable = 1'b1;  // when 0, check_reads() drops both logs unchecked
+  int unsigned dut_read_count    = 0;
+  int unsigned model_read_count  = 0;
+  int unsigned reads_checked     = 0;     // DUT reads matched by an expected read
+  int unsigned read_errors       = 0;     // missing or unexpected reads
+
+  function automatic void sram_read(string where, int unsigned addr);
+    macro_read_t entry;
+    entry.macro = macro_of(where);
+    entry.addr = addr;
+    dut_reads.push_back(entry);
+    dut_read_count++;
+  endfunction
+
+  function automatic void model_read(string macro, int unsigned addr);
+    macro_read_t entry;
+    entry.macro = macro;
+    entry.addr = addr;
+    model_reads.push_back(entry);
+    model_read_count++;
+  endfunction
+
+  function automatic string describe_read(macro_read_t entry);
+    if (entry.addr == UNKNOWN_ADDRESS)
+      return $sformatf("%s[unknown]", entry.macro);
+    return $sformatf("%s[%0d]", entry.macro, entry.addr);
+  endfunction
+
+  // Called like check_writes(). Both logs hold the reads of the last edge, which must form the same set.
+  function automatic int unsigned check_reads();
+    int unsigned errors;
+    bit          found;
+    errors = 0;
+    if (read_check_enable) begin
+      foreach (dut_reads[d]) begin
+        found = 1'b0;
+        for (int m = 0; m < model_reads.size(); m++) begin
+          if (dut_reads[d].macro == model_reads[m].macro && dut_reads[d].addr == model_reads[m].addr) begin
+            model_reads.delete(m);
+            found = 1'b1;
+            break;
+          end
+        end
+        if (found) begin
+          reads_checked++;
+        end else begin
+          errors++;
+          $error("macro read not expected by the model: %s", describe_read(dut_reads[d]));
+        end
+      end
+      foreach (model_reads[m]) begin
+        errors++;
+        $error("macro read expected by the model is missing: %s", describe_read(model_reads[m]));
+      end
+    end
+    read_errors += errors;
+    dut_reads.delete();
+    model_reads.delete();
+    return errors;
+  endfunction
+
+  function automatic void clear_reads();
+    dut_reads.delete();
+    model_reads.delete();
   endfunction
 
 endpackage
