@@ -1,0 +1,27 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_HOME ?= /opt/orfs/flow
+
+SIM_TOOL ?= poppy
+
+.PHONY: xcheck
+
+# FOUR-STATE CHECK
+# poppy starts every register and memory at x. The bench holds both resets, releases them, runs a little
+# traffic and fails when a control output is x or z after the reset has acted. The RTL instantiates the
+# clock gate cell, whose model comes from the kit; -nospecify drops its timing checks.
+# XCHECK_ARGS=+skip_reset shows the check failing on a start that never resets.
+XCHECK_DIR = $(PROJECT_DIR)/build/xcheck
+XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_FILES = tb/bpu_tb_pkg.sv $(XCHECK_RTL) model/droop_sensor.sv model/fakeregfile_128x64.sv \
+  tests/xcheck/bpu_xcheck_tb.sv
+XCHECK_ARGS ?=
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(XCHECK_FILES)) $(XCHECK_CELLS) > $(XCHECK_DIR)/files.f
+	cd $(PROJECT_DIR) && $(SIM_TOOL) sim -f $(XCHECK_DIR)/files.f --top bpu_xcheck_tb --seed 1 -nospecify \
+	  --timescale 1ns/1ps $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || { grep -v 'warning' $(XCHECK_DIR)/xcheck.log | head -20; exit 1; }
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep -v 'warning' $(XCHECK_DIR)/xcheck.log | tail -2
