@@ -197,3 +197,80 @@ Second review
        and the lookup needs no age search.
      - ``+test=loop``, ``+test=shadow_full``, for the shadow buffer only. No
        run meets a shadow BTB key held by an older entry.
+
+Review of the later changes
+---------------------------
+
+The divider hold, the one-entry-per-key shadow structures with their age
+table, the trimmed per-ID records, the 63-ID limit with the flush and path
+rules, and the AXI timing were reviewed again against the requirements and
+the plan, with concrete cases worked cycle by cycle. The review found no
+high-severity fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L-1
+     - A shadow write and a free of the same entry can meet at one edge: a
+       replacement whose victim a flush frees in the same cycle, or an
+       overwrite of a retired entry at the edge that frees it. The plan gave
+       no outcome.
+     - medium
+     - The write wins, and the entry holds the new resolution. The RTL and
+       the model already behaved so; the interface now states it.
+     - ``+test=shadow_full`` (lock-step round)
+   * - L-2
+     - A resolution that meets its own commit is written as retired and can
+       evict a younger live entry to hold an entry that lives one cycle.
+     - low
+     - None. The loss is one speculative counter until that younger branch
+       commits, which costs accuracy and never lets wrong-path state outlive
+       a flush. The case needs a full buffer and a resolution exactly one
+       cycle before its commit.
+     - reasoning only
+   * - L-3
+     - An AXI reset pulse shorter than two clk cycles can reach the
+       divider's clk-side synchroniser and not the AXI-side one, so an
+       axi_clk edge occurs that ``s_axi_phase`` does not mark.
+     - low
+     - Each reset must be held for at least 4 clk cycles, and the power-on
+       reset asserts both together. Taking the divider's term from the AXI
+       synchroniser instead would leave axi_clk unknown from an all-X start.
+     - interface rule; the four-state check
+   * - L-4
+     - Two of the 19 record metadata bits (the base counter) were thought to
+       be unread by execute.
+     - none
+     - No fault: execute takes the base counter when the base table is the
+       provider, since it updates the shadow buffer entry from it.
+     - every bench run (record contents reach the shadow buffer)
+   * - L-5
+     - A flush may name an ID whose record is not written yet (a lookup
+       accepted one cycle earlier), and the history is then restored from an
+       earlier use of that ID.
+     - low
+     - The interface now requires ``flush_id`` to name an ID whose prediction
+       has left the block, or the last committed ID.
+     - interface rule; the bench keeps to it
+   * - L-6
+     - The reset text said every clk register returns to its reset value on
+       a core reset, which contradicts the divider running through it, and
+       left the power-on reset open.
+     - low
+     - The divider and its synchroniser are exempt; the power-on reset is a
+       joint one of at least 4 clk cycles.
+     - ``+test=reset_core``, the four-state check
+   * - L-7
+     - At 40 shadow buffer entries the routed block holds about 61,000
+       cells, over the specification's "about 50,000".
+     - low
+     - Listed, and left. The plan sets the depth by the synthesized count,
+       where 40 entries give 45,080 cells; the rest is clock, scan-enable and
+       hold buffers of the layout, which the layout work is reducing.
+     - ``runs/synth_shadow_depth.rst``, the layout runs

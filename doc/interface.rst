@@ -456,7 +456,8 @@ Flush
 
 A flush is one cycle of ``flush_valid``. There is no ready. It is ignored while
 the core is in reset or initialising. ``flush_id`` must name an outstanding ID
-or the most recently committed one, and ``flush_slot`` and ``flush_taken`` give
+whose prediction has already left the block, or the most recently committed
+one, and ``flush_slot`` and ``flush_taken`` give
 the slot and resolved direction of the branch that mispredicted.
 
 For a flush at the port in cycle f:
@@ -589,7 +590,9 @@ Resets
 
 Each reset passes two flops of its own domain. Its effect starts and ends at
 fixed edges after it is sampled, and the ports of that domain accept nothing
-while it acts.
+while it acts. Each reset must be held low for at least 4 ``clk`` cycles, and
+the power-on reset asserts both together, so that the divider starts from a
+known phase.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -599,7 +602,8 @@ Core reset alone
   ``commit_ready`` are low from then on, resolutions and flushes are ignored,
   and after edge a+2 every ``clk`` register holds its reset value (history,
   IDs, records, shadow structures, prediction registers, counters,
-  ``alert_seen``).
+  ``alert_seen``). The clock divider and its synchroniser are the exception:
+  they keep running, so ``s_axi_phase`` goes on alternating.
 * Lookups accepted at edges a-2 to a+1 get no prediction. The prediction at
   the ports in the cycle that edge a+1 begins is still delivered.
 * A commit beat accepted at edge a or earlier still writes the macros, at edge
@@ -706,6 +710,13 @@ Where requests meet
        to the main tables for that branch.
    * - A resolution whose key is held by an older unretired entry
      - Dropped. The older entry is kept.
+   * - A shadow write and a free of the same entry at one edge (a victim that
+       a flush frees, or a retired entry overwritten at the edge that frees it)
+     - The write wins, and the entry holds the new resolution.
+   * - A lookup dropped by a flush or by the first cycle of a core reset
+       while its macro read is due
+     - The macros are still read at the edge ending n+2; the data is not
+       used.
    * - A flush or a resolution during the initialisation pass
      - Ignored. Lookups and beats cannot transfer, since both readies are low.
    * - A write that takes effect at the edge at which a read samples the same
