@@ -28,7 +28,7 @@ equiv: equiv-synth place
 	$(MAKE) equiv-place
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Every step runs, and the target fails if any of them failed.
 ci:

@@ -859,4 +859,7 @@ block to 60,987 cells and 9,117 um2 of cell area, about 60% of the core
 RTL freeze
 ----------
 
-Not declared yet.
+The RTL is frozen at commit 10c4db7 ("Set SHADOW_DEPTH to 40 and keep the
+reset bypass terms apart"). The first whole sign-off run and the layouts after
+it called for no RTL change. A later RTL change needs a reason from a report,
+a review or a failing test, and coverage runs in CI from the freeze on.
