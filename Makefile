@@ -15,10 +15,19 @@ include checks/checks.mk
 views: final
 	$(MAKE) layout-views
 
-# the whole sign-off, from a clean build to GDS
+# The whole sign-off, from a clean build to GDS: the sign-off command, then
+# the project's own checks of the targets it does not measure. Every step
+# runs, and the target fails if any of them failed.
 signoff: clean
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	for step in targets xcheck "scan-sim SCAN_STAGE=final"; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
 
 # constraints and taps of the placed block
 early: place
@@ -41,4 +50,4 @@ ci:
 	echo "CI PASS"
 
 clean:
-	rm -rf build/synth build/layout build/equiv build/signoff
+	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff
