@@ -9,6 +9,10 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bpu.synth.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export BPU_SDC_FILE ?= $(SDC_FILE)
+# The functional SDC leaves the scan ports free, with port delays, so that
+# hold repair and port buffering also serve the shift paths. Under case
+# analysis the chain inputs were neither timed nor buffered.
+export SCAN_FREE = 1
 
 # LIBRARIES
 # Every Vt that synthesis may pick is loaded. The SRAM has a typical view only,
@@ -49,8 +53,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # PINS
+# West and east pins are on M6, which passes over the SRAM columns that stand
+# flush with those edges. On M4 they could only leave the die between the
+# columns and the corners, and crowded there.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io.tcl
-export IO_PLACER_H = M4
+export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 
 # PLACEMENT

@@ -100,6 +100,26 @@ foreach {pattern column row} $placement {
   $inst setPlacementStatus FIRM
 }
 
+# PIN ACCESS FROM OUTSIDE ONLY
+# With the track outside a pin taken, the router may still drop a via onto the
+# M5 track just inside the SRAM edge. Its M4 landing then reaches into the
+# SRAM's M4 obstruction and its supply pins, several of which run in line with
+# a signal pin (a short to VDD at a BTB column in run 15). M5 is therefore
+# closed over the first 0.3 um inside each pin edge.
+set pin_strip [expr { round(0.3 * $dbu) }]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != [[$sample getMaster] getName] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] == "MY" } {
+    odb::dbObstruction_create $block $m5 [expr { [$box xMax] - $pin_strip }] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr { [$box xMin] + $pin_strip }] [$box yMax]
+  }
+}
+
 # every macro must have a place
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" && ![$inst isPlaced] \

@@ -44,12 +44,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
-# Dense M5 straps cross the SRAMs' M4 supply pins and meet the core M6 straps.
+# Each SRAM draws 2 mW through its M4 supply pins, the largest local current in
+# the block. Dense M5 straps cross those pins, and M7 straps over the SRAM take
+# the current from the core M6 straps up to M8, since the core M7 pitch leaves
+# an SRAM column with one M7 strap of each net or none. At M5 straps 2.16 um
+# apart and no M7 of its own the SRAM pins dropped 2.0% (VDD) and 2.2% (VSS) at
+# SS in the flow's analysis; with these the worst nodes drop 1.1% and 1.3%.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -grid_over_boundary -halo {2.0 1.0 2.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08 -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54 -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.2 -pitch 2.7 -offset 0.6 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 # SENSOR GRID
 # VDD_SNS and VSS get M8 and M9 straps of their own over the sensor. Each M8
@@ -58,7 +66,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # which keeps VDD and VSS off the sensor pins.
 define_pdn_grid -name sensor -macro -instances $sensor_names -voltage_domains CORE \
   -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sensor -layer M8 -width 1.0 -spacing 1.4 -pitch 4.8 -offset 1.0 -nets {VDD_SNS VSS}
+# The M8 straps are 0.6 um wide, since the via stack down to a sensor pin
+# leaves an M6 pad as tall as the strap is wide, and M6 may be at most 0.64 um
+# tall (M6.W.2; at 1.0 um the deck marked the first VDD_SNS stack).
+add_pdn_stripe -grid sensor -layer M8 -width 0.6 -spacing 1.8 -pitch 4.8 -offset 1.0 -nets {VDD_SNS VSS}
 add_pdn_stripe -grid sensor -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0 -nets {VDD_SNS VSS}
 add_pdn_connect -grid sensor -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -3,6 +3,17 @@
 set ::clock_tree_built 1
 read_sdc $::env(BPU_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SHIFT-MODE RESETS
+# The functional SDC takes both resets as asynchronous, without hold. In
+# shift mode the tester drives them on the shift clock, and the first stages
+# of their synchronisers capture them with a hold check, which missed by 42 ps
+# at SS where such a flop was clocked late. Repair therefore sees them as the
+# shift SDC does, from the mean clock arrival with no delay (the minimum only,
+# so that the bound of one period still governs their setup). The later stages
+# take these lines from the SDC that this stage writes.
+unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n axi_rst_n}]
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
@@ -66,20 +77,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  set points {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if { $found } {
-      lappend points [list $x $y]
-    }
-  }
-  lappend ::tree_nets [list $net $root $arrival $points]
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  lappend ::tree_nets [list $net $root $arrival [list [list $x $y]]]
 }
 utl::info FLW 973 "[llength $::tree_nets] ungated tree nets to hang macro clocks on"
 
 proc nearest_tree_net { root x y wanted } {
-  # the nearest net whose arrival lies within 10 ps of the wanted one; the
-  # window widens until some net qualifies
+  # the net with the nearest driver whose arrival lies within 10 ps of the
+  # wanted one; the window widens until some net qualifies. Distance to the
+  # driver, not to the nearest sink, since a trunk net's sinks lie far from
+  # its driver and the wire to a far sink added up to 80 ps.
   foreach window {10 20 40 80 160 1000} {
     set best {}
     set best_distance -1
@@ -103,7 +110,10 @@ proc nearest_tree_net { root x y wanted } {
   return {}
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Each buffer drives the two 25 fF pins of one SRAM. At this stage's estimate
+# a BUFx8 gave them 68 ps of slew at SS and a BUFx12f 49 ps; routed, both come
+# to about 36 ps at TT, where the limit is 60.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set by_macro {}
 foreach pin $::macro_clock_pins {
   lassign $pin inst pin_name root_name
@@ -146,8 +156,8 @@ dict for {key pin_names} $by_macro {
 detailed_placement
 estimate_parasitics -placement
 
-# two more passes: each buffer moves to the net that corrects its measured error
-for { set pass 0 } { $pass < 2 } { incr pass } {
+# more passes: each buffer moves to the net that corrects its measured error
+for { set pass 0 } { $pass < 4 } { incr pass } {
   set corrected {}
   foreach entry $macro_buffers {
     lassign $entry buffer inst pin_names root_name target arrival

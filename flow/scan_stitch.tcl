@@ -1,54 +1,153 @@
 # SCAN CHAINS
 # Sixteen chains are stitched by location after the first global placement.
-# Chain i takes the i-th band of flops from the south and runs from scan_in[i]
-# on the east edge west along the band's upper half and back east along its
-# lower half to scan_out[i]. Flops on axi_clk lead their chain, and a lockup
-# latch on their clock follows the last of them, since the core flops behind
-# it are clocked earlier. Chains invert, because SDFH has only QN.
+# Every chain link is a hold path, and it needs no hold buffer only where the
+# two flops are clocked from one branch of the tree. A chain therefore takes
+# the flops of one clock gate after another, each gate's flops in a nearest
+# neighbour walk, and the gates in a serpentine over the die. Flops on the
+# ungated clock form one group per 16 um tile. The walk is cut into sixteen
+# chains of equal length. Chains invert, because SDFH has only QN.
+#
+# The flops on axi_clk lead one chain, the one whose part of the walk lies
+# nearest to them, followed by a single lockup latch on their clock, since the
+# core flops behind it are clocked earlier.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
+set tile [expr { round(16.0 * $dbu) }]
 
-# scan flops, by domain
+# scan flops, by domain and clock net
 set axi_names {}
 foreach register [all_registers -clock axi_clk -cells] {
   dict set axi_names [[sta::sta_to_db_inst $register] getName] 1
 }
-set flops {}
+set core_flops {}
+set axi_flops {}
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
-    lassign [$inst getLocation] x y
-    set axi [dict exists $axi_names [$inst getName]]
-    lappend flops [list $inst $x $y $axi]
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock_name [expr { $clock_net == "NULL" ? {} : [$clock_net getName] }]
+  set flop [list $inst $x $y $clock_name]
+  if { [dict exists $axi_names [$inst getName]] } {
+    lappend axi_flops $flop
+  } else {
+    lappend core_flops $flop
   }
 }
-set flop_count [llength $flops]
-if { $flop_count < $chain_count } {
-  utl::error FLW 960 "only $flop_count scan flops"
+set flop_count [expr { [llength $core_flops] + [llength $axi_flops] }]
+if { [llength $core_flops] < $chain_count } {
+  utl::error FLW 960 "only [llength $core_flops] core scan flops"
 }
 
-# bands of equal count from south to north
-set by_height [lsort -integer -index 2 $flops]
-set chains {}
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set first [expr { $chain * $flop_count / $chain_count }]
-  set last [expr { ($chain + 1) * $flop_count / $chain_count - 1 }]
-  set band [lrange $by_height $first $last]
-  set half [expr { [llength $band] / 2 }]
-  set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr { $half - 1 }]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+proc nearest_first { flops x y } {
+  # orders flops by always stepping to the nearest one left
+  set ordered {}
+  while { $flops != {} } {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      set distance [expr { abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend ordered $flop
+    set flops [lreplace $flops $best $best]
+    lassign $flop inst x y
+  }
+  return $ordered
+}
 
-  set axi_part {}
+proc serpentine_walk { flops tile } {
+  # groups by clock net, the ungated one split into tiles
+  set groups {}
+  foreach flop $flops {
+    lassign $flop inst x y clock_name
+    set net [[ord::get_db_block] findNet $clock_name]
+    if { $net != "NULL" && [llength [$net getBTerms]] > 0 } {
+      set clock_name "$clock_name [expr { $x / $tile }] [expr { $y / $tile }]"
+    }
+    dict lappend groups $clock_name $flop
+  }
+
+  # groups by their centre, in rows of one tile from the south, west to east
+  # and back
+  set keys {}
+  dict for {name members} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach flop $members {
+      incr x_sum [lindex $flop 1]
+      incr y_sum [lindex $flop 2]
+    }
+    set row [expr { $y_sum / [llength $members] / $tile }]
+    set x [expr { $x_sum / [llength $members] }]
+    lappend keys [list $name [expr { $row * 1000000000 + ($row % 2 ? 999999999 - $x : $x) }]]
+  }
+
+  set walk {}
+  set x 0
+  set y 0
+  foreach key [lsort -integer -index 1 $keys] {
+    set ordered [nearest_first [dict get $groups [lindex $key 0]] $x $y]
+    lappend walk {*}$ordered
+    lassign [lindex $ordered end] inst x y
+  }
+  return $walk
+}
+
+set walk [serpentine_walk $core_flops $tile]
+set axi_walk [serpentine_walk $axi_flops $tile]
+
+# the chain nearest to the axi_clk flops takes them, and as many fewer core flops
+set axi_chain 0
+if { $axi_walk != {} } {
+  set x_sum 0
+  set y_sum 0
+  foreach flop $axi_walk {
+    incr x_sum [lindex $flop 1]
+    incr y_sum [lindex $flop 2]
+  }
+  set axi_x [expr { $x_sum / [llength $axi_walk] }]
+  set axi_y [expr { $y_sum / [llength $axi_walk] }]
+  set best_distance -1
+  set position 0
+  foreach flop $walk {
+    set distance [expr { abs([lindex $flop 1] - $axi_x) + abs([lindex $flop 2] - $axi_y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best_distance $distance
+      set axi_chain [expr { $position * $chain_count / [llength $walk] }]
+    }
+    incr position
+  }
+}
+
+set chains {}
+set first 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set end [expr { ($chain + 1) * $flop_count / $chain_count }]
+  if { $chain >= $axi_chain } {
+    set end [expr { $end - [llength $axi_walk] }]
+  }
   set core_part {}
-  foreach flop [concat $upper $lower] {
-    if { [lindex $flop 3] } {
+  foreach flop [lrange $walk $first [expr { $end - 1 }]] {
+    lappend core_part [lindex $flop 0]
+  }
+  set axi_part {}
+  if { $chain == $axi_chain } {
+    foreach flop $axi_walk {
       lappend axi_part [lindex $flop 0]
-    } else {
-      lappend core_part [lindex $flop 0]
     }
   }
   lappend chains [list $axi_part $core_part]
+  set first $end
 }
 
 proc driven_by_port { inst } {
@@ -62,6 +161,7 @@ proc connect_si { inst net } {
   $si connect $net
 }
 
+# Nets never take the name of an instance, which netlist readers refuse.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
@@ -84,7 +184,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     connect_si $inst $previous
     set previous [[$inst findITerm QN] getNet]
     if { $previous == "NULL" } {
-      set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+      set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
       [$inst findITerm QN] connect $previous
     }
     incr position
@@ -96,7 +196,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+      set previous [odb::dbNet_create $block "scan_lockup_net_$chain"]
       [$latch findITerm Q] connect $previous
       incr lockups
     }
@@ -147,7 +247,7 @@ proc build_level { block net master tile prefix } {
       incr y_sum $y
     }
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set buffer_net [odb::dbNet_create $block "${prefix}_$index"]
+    set buffer_net [odb::dbNet_create $block "${prefix}_net_$index"]
     $buffer setLocation [expr { $x_sum / [llength $iterms] }] [expr { $y_sum / [llength $iterms] }]
     $buffer setPlacementStatus PLACED
     foreach iterm $iterms {

@@ -17,3 +17,8 @@ layout_r10_hold_margin,45110,route (final report stopped),+40.1,0,+27.2,+8.4,1,2
 layout_r11_first_final,45110,final (GDS),+38.5,0,+28.6,+8.7,8,0,23357,61330,60.2,layout_r11_first_final.rst
 layout_r12_sensor_straps,45110,route (final report stopped),,,,,1,3,23357,,,layout_r12_sensor_straps.rst
 layout_r13_final,45110,final (GDS),+34.1,0,+26.8,+10.9,1,3,23357,60987,60.0,layout_r13_final.rst
+layout_r14_scan_order,45110,final (GDS),+25.5,0,+27.3,+12.3,15,0,23357,53003,58,layout_r14_scan_order.rst
+layout_r15_pin_access,45110,route (final report stopped),,,,,2,3,23370,,,layout_r15_pin_access.rst
+layout_r16_reset_hold,45110,final (GDS),+53.3,0,+37.8,+13.2,5,0,23370,53551,58,layout_r16_reset_hold.rst
+layout_r17_final,45110,final (GDS),+78.3,0,+29.1,+7.0,1,0,23370,53450,58,layout_r17_final.rst
+layout_r18_final,45110,final (GDS),+82.1,0,+29.9,+11.1,2,0,23370,53400,58,layout_r18_final.rst

@@ -10,7 +10,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(S?DFF|SDF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DLL|DHL)x")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
