@@ -43,7 +43,7 @@ define layout_export
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_DEF) > $(LAYOUT_LOGS)/def_$(2).log 2>&1
 endef
 
-.PHONY: layout-netlist floorplan place cts grt route final layout-picture layout-check layout-report
+.PHONY: layout-netlist floorplan place cts grt route final layout-picture layout-check layout-report layout-views
 
 # Each stage's database is a file target that depends on the stage before it and on the scripts of its own
 # hooks, so an edit reruns the flow from the stage that it changed. The flow's own clean target of a stage
@@ -56,13 +56,16 @@ CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl)
 
-# netlist and SDC enter the flow as its synthesis results
+# netlist and SDC enter the flow as its synthesis results; the flow reads the
+# SDC as its configuration left it (SCAN_FREE), so a new configuration starts
+# the flow again from there
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(PROJECT_DIR)/flow/config.mk
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
 	cp -p $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	cp -p $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
+	touch $@
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
 	$(ORFS) clean_floorplan
@@ -137,3 +140,54 @@ layout-check:
 	cd $(LAYOUT_DIR) && LAYOUT_ODB=$(LAYOUT_CHECK_ODB) \
 	  MIN_ROUTING_LAYER=$(call layout_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call layout_setting,MAX_ROUTING_LAYER) \
 	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/flow/check_floorplan.tcl
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, SDCs, and a Liberty model and SPEF for each
+# corner of the final layout. The models come from the functional SDC without
+# its set_driving_cell line, since the clock port's driver would otherwise be
+# counted into every arc.
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+VIEW_CORNERS = ss tt ff
+view_role_ss = slow
+view_role_tt = typical
+view_role_ff = fast
+view_libs_ss = $(call layout_setting,SLOW_LIB_FILES)
+view_libs_ff = $(call layout_setting,FAST_LIB_FILES)
+view_libs_tt = $(call layout_setting,TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+  $(PROJECT_DIR)/views/droop_sensor_tt.lib
+VIEW_SDC = $(HANDOFF_DIR)/models/func_models.sdc
+LAYOUT_VIEWS_SCRIPT = $(PROJECT_DIR)/tools/layout_views.tcl
+
+$(VIEW_SDC): $(LAYOUT_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/bpu_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_SDC) $(LAYOUT_VIEWS_SCRIPT)
+	mkdir -p $(HANDOFF_DIR)/models
+	cd $(HANDOFF_DIR)/models && VIEW_PART=$(view_role_$*) VIEW_CORNER=$* LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb \
+	  VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  VIEW_SPEF=$(HANDOFF_DIR)/bpu_$*.spef VIEW_LIB=$@ \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_CORES) -exit $(LAYOUT_VIEWS_SCRIPT) > $(HANDOFF_DIR)/models/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/models/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/bpu.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEWS_SCRIPT)
+	mkdir -p $(HANDOFF_DIR)/models
+	cd $(HANDOFF_DIR)/models && VIEW_PART=abstract LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_VIEWS_SCRIPT) > $(HANDOFF_DIR)/models/views_abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/models/views_abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/bpu.gds: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp -p $(LAYOUT_RESULTS)/6_final.gds $@
+
+$(HANDOFF_DIR)/bpu.v: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp -p $(LAYOUT_DIR)/bpu_final.v $@
+
+$(HANDOFF_DIR)/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp -p $< $@
+
+layout-views: $(addprefix $(HANDOFF_DIR)/,bpu.gds bpu.lef bpu.v func.sdc shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/bpu_$(corner).lib)
+	ls -l $(HANDOFF_DIR)
