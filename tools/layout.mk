@@ -43,7 +43,7 @@ define layout_export
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_DEF) > $(LAYOUT_LOGS)/def_$(2).log 2>&1
 endef
 
-.PHONY: layout-netlist floorplan place cts grt route final layout-picture layout-check layout-report layout-views
+.PHONY: layout-netlist floorplan place cts grt route final layout-picture readme-picture layout-check layout-report layout-views
 
 # Each stage's database is a file target that depends on the stage before it and on the scripts of its own
 # hooks, so an edit reruns the flow from the stage that it changed. The flow's own clean target of a stage
@@ -114,6 +114,13 @@ layout-picture:
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" \
 	  LAYOUT_PNG=$(LAYOUT_DIR)/bpu_$(LAYOUT_STAGE).png \
 	  $(PICTURE_TOOL) -exit -no_splash $(LAYOUT_PICTURE) > $(LAYOUT_LOGS)/picture_$(LAYOUT_STAGE).log 2>&1
+
+# the small picture of the routed block in doc/, committed with the README: cells and macros without the wires
+readme-picture:
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF_IN=$(LAYOUT_DIR)/bpu_final.def \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_RESOLUTION=0.2 LAYOUT_NO_WIRES=1 \
+	  LAYOUT_PNG=$(PROJECT_DIR)/doc/layout.png \
+	  $(PICTURE_TOOL) -exit -no_splash $(LAYOUT_PICTURE) > $(LAYOUT_LOGS)/picture_readme.log 2>&1
 
 # timing of a saved stage at one corner, as sign-off reads it
 REPORT_STAGE ?= place

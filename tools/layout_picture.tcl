@@ -28,4 +28,18 @@ foreach shape $supply_shapes {
     odb::dbBPin_destroy $object
   }
 }
-save_image -resolution 0.1 $::env(LAYOUT_PNG)
+# A small picture shows the placement better without the signal wires.
+if { [info exists ::env(LAYOUT_NO_WIRES)] } {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set resolution 0.1
+if { [info exists ::env(LAYOUT_RESOLUTION)] } {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_PNG)
