@@ -21,7 +21,7 @@ views: final
 signoff: clean
 	$(MAKE) final
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for step in targets xcheck "scan-sim SCAN_STAGE=final"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
