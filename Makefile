@@ -41,11 +41,13 @@ bench:
 
 # Every step runs, and the target fails if any of them failed.
 ci:
-	@failed=""; \
+	@failed=""; passed=0; count=0; \
 	for step in bench xcheck synth place equiv-place early layout-check scan-sim; do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  count=$$((count + 1)); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
+	echo "ci: $$passed passed, $$((count - passed)) failed"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 
