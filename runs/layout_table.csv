@@ -24,3 +24,4 @@ layout_r17_final,45110,final (GDS),+78.3,0,+29.1,+7.0,1,0,23370,53450,58,layout_
 layout_r18_final,45110,final (GDS),+82.1,0,+29.9,+11.1,2,0,23370,53400,58,layout_r18_final.rst
 signoff_r1_first_whole,45092,sign-off (layout r13),+46.6,0,+27.6,-69.2 (shift),,4,23357,60987,60.4,signoff_r1_first_whole.rst
 signoff_r2_second_whole,45092,sign-off (layout r18),+77.4,0,+28.0,+3.8 (shift),,0,23370,53400,57.9,signoff_r2_second_whole.rst
+signoff_r3_clean_rebuild,45092,clean rebuild and sign-off,+77.4,0,+28.0,+3.8 (shift),,0,23370,53400,57.9,signoff_r3_clean_rebuild.rst
