@@ -24,3 +24,8 @@ and faults had nothing to judge. The one failing line was the pending row
 for ``record``, which this very run answered by writing ``runs/signoff.csv``.
 The row was removed and the file committed. The four-state check and the
 scan shift simulation of the routed netlist passed after the command.
+
+A whole run on the same layout at commit e897139, with nothing pending and
+``runs/signoff.csv`` in place, ended::
+
+  SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
