@@ -94,3 +94,10 @@ driver = "BUFx2_ASAP7_75t_R"
 [[goal]]
 figure = "bench_lookup_rate_pct"
 min = 100
+
+# OUTLINE
+
+# Frozen at RTL freeze: 54% starting utilization at 1.6 : 1
+[[goal]]
+figure = "die_area_um2"
+max = 24800
