@@ -111,8 +111,12 @@ Fetch obligations
   block (a taken branch, or a not-taken branch below slot 7). Without it the
   block treats the new path as off-path and does not train its history from
   it.
-* ``fetch_ready`` is low in the cycle after every flush. A lookup that was
-  accepted in the flush cycle itself is dropped and must be offered again.
+* ``fetch_ready`` stays high across flushes, so the first lookup of the new
+  path can transfer in the cycle after ``flush_valid``. Fetch must therefore
+  see ``flush_valid`` in the same cycle as the block, and offer in that next
+  cycle only the new path's first lookup, with ``fetch_redirect``, or
+  nothing. A lookup that was accepted in the flush cycle itself is dropped
+  and is offered again only if it belongs to the new path.
 * ``fetch_ready`` also falls while 63 IDs are outstanding, which happens only
   when retire stops sending beats.
 
@@ -128,7 +132,8 @@ Retire and execute obligations
 * ``commit_ready`` is low only during reset and the initialisation pass.
 * ``flush_id`` must name an outstanding ID or the most recently committed one.
 * Send at most one execute resolution for each branch, only for IDs that are
-  outstanding, and never one for a squashed ID after the cycle of its flush.
+  outstanding, and never one after the cycle of a flush for a branch that it
+  squashed, including branches of ``flush_id`` above ``flush_slot``.
   The block cannot tell such a late resolution from one for the lookup that
   reused the ID.
 

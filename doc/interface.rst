@@ -371,21 +371,26 @@ A lookup transfers at an edge where ``fetch_valid`` and ``fetch_ready`` are
 both high. ``fetch_ready`` is registered and does not look at ``fetch_valid``.
 Fetch may change or withdraw a request that has not transferred.
 
-``fetch_ready`` is high in cycle k exactly when all of these hold:
+``fetch_ready`` is high in cycle k exactly when both of these hold:
 
 * the core is out of reset and the initialisation pass is done
-* no flush was accepted at the edge ending k-1
-* fewer than 63 IDs are outstanding after the updates at the edge ending k-1.
+* fewer than 63 IDs are outstanding in cycle k.
 
 Outstanding IDs are those from the oldest unretired ID up to the last one
-handed out, ``(next - oldest) mod 64``. At most 63 may be outstanding.
+handed out, ``(next - oldest) mod 64``, counted after the commit beats and
+lookups that transferred at the edge ending k-1. When a flush was accepted in
+cycle k-1, ``next`` is taken as ``flush_id + 1``, since the flush frees every
+later ID, and the lookup accepted at that same edge does not count. At most 63
+may be outstanding. A flush therefore never lowers ``fetch_ready``.
 
 The lookup accepted at the edge ending cycle n takes ID ``next``, and ``next``
 steps by one modulo 64. ``next`` is 0 after a core reset and ``flush_id + 1``
-after a flush. Its prediction is at the ports in cycle n+5 with ``pred_valid``
-high and ``pred_id`` equal to that ID, unless a flush reaches the port in one
-of the cycles n to n+4 or a core reset intervenes. A stream of one lookup a
-cycle therefore gives one prediction a cycle.
+after a flush. A lookup accepted in the cycle after ``flush_valid`` already
+takes ``flush_id + 1``, and ``next`` then continues from ``flush_id + 2``. Its prediction is at the
+ports in cycle n+5 with ``pred_valid`` high and ``pred_id`` equal to that ID,
+unless a flush reaches the port in one of the cycles n to n+4 or a core reset
+intervenes. A stream of one lookup a cycle therefore gives one prediction a
+cycle, and flushes only take out the lookups that they drop.
 
 The ``pred_*`` outputs are registered, reset to 0, and keep their last value
 while ``pred_valid`` is low. ``pred_slot``, ``pred_taken``, ``pred_target`` and
@@ -425,8 +430,11 @@ see from the search cycle e+3 on, e being the cycle of the resolution at the
 port. The block expects one resolution a branch. A second one for the same ID
 and slot overwrites the first.
 
-Retire must never send a resolution for a squashed ID after the flush cycle,
-because the ID may already belong to a new lookup.
+Retire must never send a resolution after the flush cycle for a branch that
+the flush squashed, whether its ID lies after ``flush_id`` or it is a branch
+of ``flush_id`` above ``flush_slot``. A squashed ID may already belong to a new
+lookup, and a late resolution of ``flush_id`` above ``flush_slot`` would fill
+shadow state that outlives the flush.
 
 
 Commit
@@ -457,20 +465,30 @@ Flush
 A flush is one cycle of ``flush_valid``. There is no ready. It is ignored while
 the core is in reset or initialising. ``flush_id`` must name an outstanding ID
 whose prediction has already left the block, or the most recently committed
-one, and ``flush_slot`` and ``flush_taken`` give
+one (63 after a core reset, before the first commit), and ``flush_slot`` and
+``flush_taken`` give
 the slot and resolved direction of the branch that mispredicted.
 
 For a flush at the port in cycle f:
 
 * Every lookup accepted at the edges ending f-4 to f is dropped and gets no
-  prediction, so ``pred_valid`` is low in cycles f+1 to f+6 at least.
-* ``fetch_ready`` is low in cycle f+1, and lookups accepted from the edge
-  ending f+2 on are kept and numbered from ``flush_id + 1``.
+  prediction, so ``pred_valid`` is low in cycles f+1 to f+5 at least.
+* ``fetch_ready`` in cycle f+1 follows the reset, the initialisation pass and
+  the ID count that the flush leaves (Lookup and prediction). A lookup
+  accepted at the edge ending f+1 is kept, takes ID ``flush_id + 1`` and
+  counts as the first lookup after the flush. With no lookup in f+1, the next
+  one accepted takes ``flush_id + 1``.
+* Fetch must see ``flush_valid`` in the same cycle as the block. In cycle f+1
+  it may offer only the first lookup of the new path, with
+  ``fetch_redirect``, or nothing. The block cannot tell a stale wrong-path
+  request from the new path's first lookup.
 * At the edge ending f+1, every ID after ``flush_id`` is freed with its
   unretired shadow entries, and so are the unretired entries of ``flush_id``
   above ``flush_slot``.
   The history is restored from the checkpoint of ``flush_id`` with
-  ``flush_taken`` shifted in.
+  ``flush_taken`` shifted in. A lookup reads the history in the cycle after
+  its acceptance, so the lookup accepted at the edge ending f+1 hashes with
+  the restored history.
 
 The prediction at the ports in cycle f itself is still delivered, and fetch
 discards it if its ID is after ``flush_id``.
@@ -686,13 +704,32 @@ Where requests meet
    * - A flush naming the last committed ID while 63 IDs are outstanding
      - All 63 IDs and their unretired shadow entries are freed, ``next``
        becomes ``flush_id + 1``, and the history is the checkpoint of
-       ``flush_id`` with ``flush_taken`` shifted in. ``fetch_ready`` is low in
-       f+1 and high from f+2.
+       ``flush_id`` with ``flush_taken`` shifted in. ``fetch_ready`` is high
+       in f+1, and a lookup accepted at the edge ending f+1 takes
+       ``flush_id + 1``.
    * - A lookup with ``fetch_redirect`` offered in the cycle after
        ``flush_valid``
-     - It is not accepted, because ``fetch_ready`` is low. It transfers from
-       the edge ending f+2 and starts the new path. A lookup accepted at the
-       edge ending f itself is dropped, and fetch must offer it again.
+     - It is accepted when fewer than 63 IDs remain outstanding after the
+       flush. It takes ID ``flush_id + 1``, hashes with the restored history
+       and starts the new path. A lookup accepted at the edge ending f itself
+       is dropped, and fetch offers it again only if it belongs to the new
+       path.
+   * - A lookup accepted at the edge ending f+1, whose ID the flush frees at
+       that edge
+     - The lookup keeps its ID. The free applies to the IDs handed out before
+       the flush, and the new ID is live from its record write at n+4.
+   * - Flushes in consecutive cycles f and f+1
+     - Each applies in turn. The second drops the lookup accepted at the edge
+       ending f+1, and the lookup accepted at the edge ending f+2 takes the
+       second ``flush_id + 1``. The second flush must name an ID that the
+       first left outstanding, or the last committed one.
+   * - A resolution after the flush cycle for a branch of ``flush_id`` above
+       ``flush_slot``
+     - Not allowed (Execute). The block cannot tell it from a branch below
+       the flushed slot and would write it.
+   * - ``STATUS`` read in the cycle after a flush
+     - The outstanding count reads the registered pointers, so in f+1 it
+       still counts the IDs that the flush frees at the end of that cycle.
    * - A lookup and a commit beat transferring at one edge
      - Both count. ``fetch_ready`` in the next cycle reflects the outstanding
        IDs after both, so it falls in exactly the cycle in which 63 are

@@ -420,20 +420,44 @@ IDs and flush
 at 64 the two pointers meet and a flush naming the last committed ID would
 free nothing.
 
-A flush registered at the edge ending f drops every lookup in flight, including
-the one accepted at that edge, and loads no prediction register. At the edge
-ending f+1:
+A flush at the port in cycle f drops every lookup in flight at the edge ending
+f, including the one accepted at that edge, and loads no prediction register.
+The flush register that it loads drops nothing at the edge ending f+1. The
+flush does not lower ``fetch_ready``. Unless the core is in reset or
+initialising, the ready register is loaded at the edge ending f from the count
+that the flush leaves, ``(flush_id + 1 - oldest) mod 64`` with ``oldest``
+after any commit at the same edge, so a lookup can transfer at the edge ending
+f+1. That lookup takes ID ``flush_id + 1`` through a bypass from the flush
+register to the accept register's ID, and its hash stage in f+2 reads ``H``
+after the restore below. At the edge ending f+1:
 
 * every ID ``x`` with ``(x - flush_id - 1) mod 64 < (next - flush_id - 1) mod
   64`` stops being live
 * every unretired shadow entry of such an ID, or of ``flush_id`` with a slot
   above ``flush_slot``, is freed
-* ``next`` becomes ``flush_id + 1``
+* ``next`` becomes ``flush_id + 1``, or ``flush_id + 2`` when a lookup
+  transfers at that edge, and the ready register counts from that value
 * ``H`` becomes the checkpoint of ``flush_id`` shifted by one with
-  ``flush_taken`` as the new bit, and the mode becomes WAIT.
+  ``flush_taken`` as the new bit, and the mode becomes WAIT. A checkpoint
+  with no record since the core reset reads as zero, so such a flush gives
+  ``H = {63'b0, flush_taken}``.
+
+When a second flush reaches the port in f+1, the port flush decides the ready
+register and drops the lookup accepted at the edge ending f+1, while the first
+flush still supplies that lookup's ID and applies its own updates.
 
 A commit and a flush in one cycle both apply. An entry that the flush frees
-and the commit marks at the same edge is freed.
+and the commit marks at the same edge is freed. The IDs freed at the edge
+ending f+1 are those handed out before the flush, so the lookup accepted at
+that edge keeps its ID, and its record is written and made live at its n+4.
+
+Until the RTL change after freeze (RTL freeze), ``fetch_ready`` was low in the
+cycle after every flush. The wrong-path workload at ``+seed=3`` then missed
+one lookup a cycle, because its measured window held 62 flushes, and every
+such bubble also added a cycle to each misprediction penalty of the core. The
+flush register's bypass to the lookup ID removed the bubble. Fetch must then
+see ``flush_valid`` in the same cycle as the block, because the lookup that
+transfers in the next cycle is taken as the first one of the new path.
 
 
 Initialisation pass
