@@ -14,6 +14,14 @@ set_propagated_clock [all_clocks]
 # take these lines from the SDC that this stage writes.
 unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n axi_rst_n}]
+
+# SHIFT-MODE AXI INPUTS
+# The shift SDC has no axi_clk, so it times the AXI inputs from the mean
+# arrival of clk, while their flops stay behind the divider gate and are
+# clocked about 30 ps later at FF. Repair saw only the functional reference
+# and left these inputs at +4 ps in shift mode against +30 ps in functional
+# mode. A second minimum delay from clk makes repair cover both.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports -filter "direction == input" s_axi_*]
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON THE REGISTER TREE

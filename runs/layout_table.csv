@@ -25,3 +25,4 @@ layout_r18_final,45110,final (GDS),+82.1,0,+29.9,+11.1,2,0,23370,53400,58,layout
 signoff_r1_first_whole,45092,sign-off (layout r13),+46.6,0,+27.6,-69.2 (shift),,4,23357,60987,60.4,signoff_r1_first_whole.rst
 signoff_r2_second_whole,45092,sign-off (layout r18),+77.4,0,+28.0,+3.8 (shift),,0,23370,53400,57.9,signoff_r2_second_whole.rst
 signoff_r3_clean_rebuild,45092,clean rebuild and sign-off,+77.4,0,+28.0,+3.8 (shift),,0,23370,53400,57.9,signoff_r3_clean_rebuild.rst
+layout_r19_shift_hold,45092,final (GDS),+83.5,0,+30.2,+13.0,1,0,23370,53411,58,layout_r19_shift_hold.rst
