@@ -18,7 +18,8 @@ LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/bpu/base
 # command line only.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow's do- targets list their steps without ordering them, so the flow runs one job at a time.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   WORK_HOME=$(LAYOUT_DIR) \
   OPENROAD_EXE=$(LAYOUT_TOOL) \
@@ -45,57 +46,69 @@ endef
 
 .PHONY: layout-netlist floorplan place cts grt route final layout-picture readme-picture layout-check layout-report layout-views
 
-# Each stage's database is a file target that depends on the stage before it and on the scripts of its own
-# hooks, so an edit reruns the flow from the stage that it changed. The flow's own clean target of a stage
-# removes its results first, since the flow itself only compares the databases.
-FLOW_SCRIPTS = $(PROJECT_DIR)/flow
-FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SENSOR_LEF) $(PROJECT_DIR)/flow/config.mk \
-  $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl scan_swap.tcl macros.tcl sensor.tcl pdn.tcl supply_pins.tcl)
-PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,io.tcl scan_stitch.tcl global_route.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts.tcl post_cts.tcl)
-ROUTE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl)
-FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,final_report.tcl)
+# Each stage's database is a file target that depends on the database of the stage before it and on the
+# content stamp of its own hooks, so an edit reruns the flow from the stage that it changed. The stage
+# runs the flow's do- targets, which skip the flow's own comparison of dates, because in a fresh checkout
+# the flow would take every hook as new and redo the earlier stages. Detailed routing has no hook of its
+# own. The flow's clean target of a stage removes its results first.
+LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
+FLOORPLAN_INPUTS = $(LAYOUT_SDC) $(SENSOR_LEF) views/droop_sensor_ss.lib views/droop_sensor_ff.lib flow/config.mk \
+  $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl sensor.tcl pdn.tcl supply_pins.tcl)
+$(call content_stamp,$(LAYOUT_STAMPS)/netlist,$(LAYOUT_SDC) flow/config.mk,$(LAYOUT_RESULTS)/1_2_yosys.v)
+$(call content_stamp,$(LAYOUT_STAMPS)/floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_DONT_USE))
+$(call content_stamp,$(LAYOUT_STAMPS)/place,$(addprefix flow/,io.tcl scan_stitch.tcl global_route.tcl),$(LAYOUT_RESULTS)/3_place.odb)
+$(call content_stamp,$(LAYOUT_STAMPS)/cts,$(addprefix flow/,cts.tcl post_cts.tcl),$(LAYOUT_RESULTS)/4_cts.odb)
+$(call content_stamp,$(LAYOUT_STAMPS)/grt,flow/global_route.tcl,$(LAYOUT_RESULTS)/5_1_grt.odb)
+$(call content_stamp,$(LAYOUT_STAMPS)/final,flow/final_report.tcl,$(LAYOUT_RESULTS)/6_final.odb)
 
 # netlist and SDC enter the flow as its synthesis results; the flow reads the
 # SDC as its configuration left it (SCAN_FREE), so a new configuration starts
 # the flow again from there
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(PROJECT_DIR)/flow/config.mk
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_STAMPS)/netlist
+	$(call stamp_ran,$(LAYOUT_STAMPS)/netlist)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
 	cp -p $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	cp -p $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
 	touch $@
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_STAMPS)/floorplan
+	$(call stamp_ran,$(LAYOUT_STAMPS)/floorplan)
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
 	$(call layout_export,2_floorplan,floorplan)
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS)/place
+	$(call stamp_ran,$(LAYOUT_STAMPS)/place)
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 	$(call layout_export,3_place,place)
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(CTS_INPUTS)
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_STAMPS)/cts
+	$(call stamp_ran,$(LAYOUT_STAMPS)/cts)
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 	$(call layout_export,4_cts,cts)
 
 # global routing alone, where ideas are judged, then detailed routing
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/grt
+	$(call stamp_ran,$(LAYOUT_STAMPS)/grt)
 	$(ORFS) clean_route
-	$(ORFS) grt
+	$(ORFS) do-grt
 	$(call layout_export,5_1_grt,grt)
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
-	$(ORFS) route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call layout_export,5_route,route)
 
 # the final database with its GDS; the DEF and the netlist are what sign-off reads
-$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(FINAL_INPUTS)
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/final
+	$(call stamp_ran,$(LAYOUT_STAMPS)/final)
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	$(call layout_export,6_final,final)
 	cd $(LAYOUT_DIR) && LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_VERILOG=$(LAYOUT_DIR)/bpu_final.v \
 	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/tools/layout_netlist.tcl > $(LAYOUT_LOGS)/netlist_final.log 2>&1
@@ -115,12 +128,17 @@ layout-picture:
 	  LAYOUT_PNG=$(LAYOUT_DIR)/bpu_$(LAYOUT_STAGE).png \
 	  $(PICTURE_TOOL) -exit -no_splash $(LAYOUT_PICTURE) > $(LAYOUT_LOGS)/picture_$(LAYOUT_STAGE).log 2>&1
 
-# the small picture of the routed block in doc/, committed with the README: cells and macros without the wires
+# The small picture of the routed block in doc/, committed with the README: cells and macros without the
+# wires. It is stored with a palette, which takes it from about 800 kB to under 100 kB.
+README_PICTURE ?= $(PROJECT_DIR)/doc/layout.png
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 readme-picture:
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF_IN=$(LAYOUT_DIR)/bpu_final.def \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_RESOLUTION=0.2 LAYOUT_NO_WIRES=1 \
-	  LAYOUT_PNG=$(PROJECT_DIR)/doc/layout.png \
+	  LAYOUT_PNG=$(abspath $(README_PICTURE)).full.png \
 	  $(PICTURE_TOOL) -exit -no_splash $(LAYOUT_PICTURE) > $(LAYOUT_LOGS)/picture_readme.log 2>&1
+	$(PICTURE_PYTHON) $(PROJECT_DIR)/tools/picture_palette.py $(abspath $(README_PICTURE)).full.png $(abspath $(README_PICTURE))
+	rm $(abspath $(README_PICTURE)).full.png
 
 # timing of a saved stage at one corner, as sign-off reads it
 REPORT_STAGE ?= place
@@ -149,11 +167,13 @@ layout-check:
 	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/flow/check_floorplan.tcl
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, SDCs, and a Liberty model and SPEF for each
-# corner of the final layout. The models come from the functional SDC without
-# its set_driving_cell line, since the clock port's driver would otherwise be
-# counted into every arc.
+# GDS, LEF abstract, netlist, SDC by mode, and a Liberty model and SPEF for
+# each corner of the final layout, with the sensor's own views beside them.
+# The models come from the functional SDC without its set_driving_cell line,
+# since the clock port's driver would otherwise be counted into every arc.
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+override HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
+VIEW_ODB = $(LAYOUT_RESULTS)/6_final.odb
 VIEW_CORNERS = ss tt ff
 view_role_ss = slow
 view_role_tt = typical
@@ -164,37 +184,51 @@ view_libs_tt = $(call layout_setting,TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/a
   $(PROJECT_DIR)/views/droop_sensor_tt.lib
 VIEW_SDC = $(HANDOFF_DIR)/models/func_models.sdc
 LAYOUT_VIEWS_SCRIPT = $(PROJECT_DIR)/tools/layout_views.tcl
+SENSOR_VIEWS = droop_sensor.lef $(foreach corner,$(VIEW_CORNERS),droop_sensor_$(corner).lib)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,bpu.gds bpu.lef bpu.v func.sdc shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),bpu_$(corner).lib bpu_$(corner).spef) $(SENSOR_VIEWS))
 
-$(VIEW_SDC): $(LAYOUT_SDC)
+VIEW_STAMP = $(HANDOFF_DIR)/stamps/views
+$(call content_stamp,$(VIEW_STAMP),$(LAYOUT_SDC) constraints/shift.sdc tools/layout_views.tcl \
+  $(addprefix views/,$(SENSOR_VIEWS)),$(HANDOFF_DIR)/bpu.lef)
+
+$(VIEW_SDC): $(VIEW_STAMP)
+	$(call stamp_ran,$(VIEW_STAMP))
 	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(LAYOUT_SDC) > $@
+	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/bpu_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_SDC) $(LAYOUT_VIEWS_SCRIPT)
+# each corner's session writes its SPEF and then its model
+$(HANDOFF_DIR)/bpu_%.lib $(HANDOFF_DIR)/bpu_%.spef: $(VIEW_ODB) $(VIEW_SDC) $(VIEW_STAMP)
+	$(call stamp_ran,$(VIEW_STAMP))
 	mkdir -p $(HANDOFF_DIR)/models
-	cd $(HANDOFF_DIR)/models && VIEW_PART=$(view_role_$*) VIEW_CORNER=$* LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb \
+	cd $(HANDOFF_DIR)/models && VIEW_PART=$(view_role_$*) VIEW_CORNER=$* LAYOUT_ODB=$(VIEW_ODB) \
 	  VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  VIEW_SPEF=$(HANDOFF_DIR)/bpu_$*.spef VIEW_LIB=$@ \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_CORES) -exit $(LAYOUT_VIEWS_SCRIPT) > $(HANDOFF_DIR)/models/views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/models/views_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/bpu.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEWS_SCRIPT)
+$(HANDOFF_DIR)/bpu.lef: $(VIEW_ODB) $(VIEW_STAMP)
+	$(call stamp_ran,$(VIEW_STAMP))
 	mkdir -p $(HANDOFF_DIR)/models
-	cd $(HANDOFF_DIR)/models && VIEW_PART=abstract LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	cd $(HANDOFF_DIR)/models && VIEW_PART=abstract LAYOUT_ODB=$(VIEW_ODB) VIEW_LEF=$@ \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_VIEWS_SCRIPT) > $(HANDOFF_DIR)/models/views_abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/models/views_abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/bpu.gds: $(LAYOUT_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/bpu.gds: $(VIEW_ODB)
 	mkdir -p $(HANDOFF_DIR)
-	cp -p $(LAYOUT_RESULTS)/6_final.gds $@
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-$(HANDOFF_DIR)/bpu.v: $(LAYOUT_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/bpu.v: $(VIEW_ODB)
 	mkdir -p $(HANDOFF_DIR)
-	cp -p $(LAYOUT_DIR)/bpu_final.v $@
+	cp $(LAYOUT_DIR)/bpu_final.v $@
 
-$(HANDOFF_DIR)/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp -p $< $@
+$(HANDOFF_DIR)/%.sdc: $(VIEW_STAMP)
+	$(call stamp_ran,$(VIEW_STAMP))
+	cp $(PROJECT_DIR)/constraints/$*.sdc $@
 
-layout-views: $(addprefix $(HANDOFF_DIR)/,bpu.gds bpu.lef bpu.v func.sdc shift.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/bpu_$(corner).lib)
-	ls -l $(HANDOFF_DIR)
+$(HANDOFF_DIR)/droop_sensor%: $(VIEW_STAMP)
+	$(call stamp_ran,$(VIEW_STAMP))
+	cp $(PROJECT_DIR)/views/droop_sensor$* $@
+
+layout-views: $(HANDOFF_VIEWS)

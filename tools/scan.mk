@@ -42,8 +42,17 @@ $(SCAN_CELL_COPIES)/cells.f: $(SCAN_CELL_MODELS)
 
 # The chains are traced at every run, so that a netlist given by hand is never
 # paired with another's chains. Poppy looks for an include in the working
-# folder first.
-scan-sim: $(SCAN_NETLIST) $(SCAN_CELL_COPIES)/cells.f
+# folder first. A pass leaves a file, which stands until the netlist or the
+# stamp of the bench, the seed and the netlist's name is newer.
+SCAN_STAMP = $(SCAN_DIR)/stamps/scan_sim
+$(call content_stamp,$(SCAN_STAMP),tests/scan/bpu_scan_tb.sv tests/scan/chains.py $(SCAN_MODELS),$(SCAN_DIR)/scan_sim.passed,\
+  seed $(SCAN_SEED) netlist $(patsubst $(PROJECT_DIR)/%,%,$(abspath $(SCAN_NETLIST))))
+
+scan-sim: $(SCAN_DIR)/scan_sim.passed
+
+$(SCAN_DIR)/scan_sim.passed: $(SCAN_NETLIST) $(SCAN_CELL_COPIES)/cells.f $(SCAN_STAMP)
+	$(call stamp_ran,$(SCAN_STAMP))
+	rm -f $@
 	mkdir -p $(SCAN_DIR)
 	rm -f $(SCAN_DIR)/bpu_scan_chains.svh
 	python3 $(PROJECT_DIR)/tests/scan/chains.py $(SCAN_NETLIST) \
@@ -58,3 +67,4 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CELL_COPIES)/cells.f
 	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' scan_sim.log || ! grep -qx 'BENCH PASS' scan_sim.log; then \
 	    echo "scan-sim FAIL: see $(SCAN_DIR)/scan_sim.log"; exit 1; \
 	  fi
+	touch $@

@@ -17,7 +17,14 @@ XCHECK_FILES = tb/bpu_tb_pkg.sv $(XCHECK_RTL) model/droop_sensor.sv model/fakere
   tests/xcheck/bpu_xcheck_tb.sv
 XCHECK_ARGS ?=
 
-xcheck:
+# A pass leaves a file, which stands until the stamp of the sources and arguments is newer.
+$(call content_stamp,$(XCHECK_DIR)/stamps/xcheck,$(XCHECK_FILES),$(XCHECK_DIR)/xcheck.passed,$(XCHECK_ARGS))
+
+xcheck: $(XCHECK_DIR)/xcheck.passed
+
+$(XCHECK_DIR)/xcheck.passed: $(XCHECK_DIR)/stamps/xcheck
+	$(call stamp_ran,$(XCHECK_DIR)/stamps/xcheck)
+	rm -f $@
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(XCHECK_FILES)) $(XCHECK_CELLS) > $(XCHECK_DIR)/files.f
 	cd $(PROJECT_DIR) && $(SIM_TOOL) sim -f $(XCHECK_DIR)/files.f --top bpu_xcheck_tb --seed 1 -nospecify \
@@ -25,3 +32,4 @@ xcheck:
 	  || { grep -v 'warning' $(XCHECK_DIR)/xcheck.log | head -20; exit 1; }
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep -v 'warning' $(XCHECK_DIR)/xcheck.log | tail -2
+	touch $@

@@ -1,6 +1,24 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_HOME ?= /opt/orfs/flow
 
+# CONTENT STAMPS
+# A fresh checkout dates every file at checkout time, so a long stage depends on a stamp of its inputs'
+# sha256 sums and settings instead of their dates. Make rewrites the stamp as it reads this file, and only
+# when the text changes. A stage keeps a copy of the stamp it ran with, and a stamp that returns to that
+# copy takes back its date, so an undone edit reruns nothing. A build older than the stamps adopts them
+# when its output is newer than every input. A missing input removes the stamp and stops the stage.
+#   $(call content_stamp,STAMP,INPUTS,OUTPUT,SETTINGS)
+stamp_inputs = $(sort $(patsubst $(PROJECT_DIR)/%,%,$(1)))
+content_stamp = $(shell cd $(PROJECT_DIR) && mkdir -p $(dir $(1)) && new=$(1).new.$$$$ && \
+  if { sha256sum $(call stamp_inputs,$(2)) && echo 'settings: $(strip $(4))'; } > $$new; then \
+    if cmp -s $$new $(1); then rm -f $$new; \
+    elif cmp -s $$new $(1).ran; then rm -f $$new; cp -p $(1).ran $(1); \
+    elif [ ! -e $(1) ] && [ -e $(3) ] && [ -z "$$(find $(call stamp_inputs,$(2)) -newer $(3))" ]; then \
+      mv $$new $(1); touch -r $(3) $(1); cp -p $(1) $(1).ran; \
+    else mv $$new $(1); fi; \
+  else rm -f $$new $(1); fi)
+stamp_ran = cp -p $(1) $(1).ran
+
 SYNTH_TOOL ?= gatesyn
 EQUIV_TOOL ?= eqcheck
 NETLIST_TOOL ?= laypnr
@@ -26,7 +44,11 @@ SYNTH_LIBS = $(foreach vt,RVT LVT SLVT, \
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(addprefix $(PROJECT_DIR)/,tools/synth.tcl $(SYNTH_SDC) $(SENSOR_SLOW_LIB) $(RTL_FILES) design.json)
+SYNTH_STAMP = $(SYNTH_DIR)/stamps/synth
+$(call content_stamp,$(SYNTH_STAMP),tools/synth.tcl $(SYNTH_SDC) $(SENSOR_SLOW_LIB) $(RTL_FILES) design.json,$(SYNTH_NETLIST))
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	$(call stamp_ran,$(SYNTH_STAMP))
 	mkdir -p $(SYNTH_DIR)
 	cd $(PROJECT_DIR) && $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/bpu.synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/bpu.synth.log; exit 1; }
@@ -72,17 +94,31 @@ define equiv_reference
 	  $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 endef
 
-equiv-synth: $(SYNTH_NETLIST)
+# A proof leaves a file beside its job, which stands until the netlist or the stamp of the RTL is newer.
+EQUIV_STAMPS = $(EQUIV_DIR)/stamps
+EQUIV_INPUTS = $(RTL_FILES) design.json $(SENSOR_SLOW_LIB)
+$(call content_stamp,$(EQUIV_STAMPS)/synth,$(EQUIV_INPUTS),$(EQUIV_DIR)/synth.proved)
+
+equiv-synth: $(EQUIV_DIR)/synth.proved
+
+$(EQUIV_DIR)/synth.proved: $(SYNTH_NETLIST) $(EQUIV_STAMPS)/synth
+	$(call stamp_ran,$(EQUIV_STAMPS)/synth)
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth/in
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
 	$(call equiv_reference,$(EQUIV_DIR)/synth/in/ref.v,)
 	$(call equiv_job,$(EQUIV_DIR)/synth)
+	touch $@
 
 # The placed netlist has the scan chains, so scan_out is taken off both sides and scan_en is held at 0.
 EQUIV_PLACE_ODB ?= $(PROJECT_DIR)/build/layout/results/asap7/bpu/base/3_place.odb
-equiv-place: $(EQUIV_PLACE_ODB)
+$(call content_stamp,$(EQUIV_STAMPS)/place,$(EQUIV_INPUTS) tools/drop_output.py,$(EQUIV_DIR)/place.proved)
+
+equiv-place: $(EQUIV_DIR)/place.proved
+
+$(EQUIV_DIR)/place.proved: $(EQUIV_PLACE_ODB) $(EQUIV_STAMPS)/place
+	$(call stamp_ran,$(EQUIV_STAMPS)/place)
 	rm -rf $(EQUIV_DIR)/place
 	mkdir -p $(EQUIV_DIR)/place/in
 	cd $(EQUIV_DIR)/place && LAYOUT_ODB=$(EQUIV_PLACE_ODB) LAYOUT_VERILOG=$(EQUIV_DIR)/place/bpu.place.v \
@@ -91,3 +127,4 @@ equiv-place: $(EQUIV_PLACE_ODB)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/place/in/stages
 	$(call equiv_reference,$(EQUIV_DIR)/place/in/ref.v,--remove-port scan_out)
 	$(call equiv_job,$(EQUIV_DIR)/place)
+	touch $@
