@@ -9,11 +9,56 @@ include tools/scan.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: views signoff early equiv bench ci clean
+.PHONY: views views-readback signoff early equiv bench ci clean
 
-# hand-off views of the routed block
-views: final
-	$(MAKE) layout-views
+# HAND-OFF VIEWS
+# The views of the routed block, each read back once: the LEF abstract against
+# the pin plan, the GDS against the routed DEF, the netlist with each corner's
+# SPEF in the timer, and each corner's Liberty model against the port budgets.
+# A read-back keeps its whole log and leaves a record only when it passes.
+views: final layout-views views-readback
+
+READBACK_DIR = $(HANDOFF_DIR)/readback
+READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+READBACK_STAMP = $(READBACK_DIR)/stamps/readback
+$(call content_stamp,$(READBACK_STAMP),$(addprefix checks/,handoff_lef.tcl handoff_gds.py handoff_timing.tcl \
+  handoff_liberty.py),$(READBACK_DIR)/liberty_ss.record)
+
+# $(call read_back,COMMAND): run in the read-back folder, show the log without
+# the tools' own notes, and keep it as the record if it ends with PASS
+define read_back
+	$(call stamp_ran,$(READBACK_STAMP))
+	mkdir -p $(READBACK_DIR)
+	cd $(READBACK_DIR) && $(1) > $(basename $@).log 2>&1; status=$$?; \
+	  grep -Ev '^(Warning|\[INFO|\[WARNING|read |generated-by|$$)' $(basename $@).log; \
+	  [ $$status -eq 0 ] && grep -qx PASS $(basename $@).log
+	cp $(basename $@).log $@
+endef
+
+$(READBACK_DIR)/lef.record: $(addprefix $(HANDOFF_DIR)/,bpu.lef droop_sensor.lef) $(LAYOUT_DIR)/bpu_final.def \
+  $(READBACK_STAMP)
+	$(call read_back,HANDOFF_TECH_LEF=$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef HANDOFF_LEF=$(HANDOFF_DIR)/bpu.lef \
+	  HANDOFF_SENSOR_LEF=$(HANDOFF_DIR)/droop_sensor.lef HANDOFF_DEF=$(LAYOUT_DIR)/bpu_final.def \
+	  $(CHECK_TOOL) -exit -no_splash $(PROJECT_DIR)/checks/handoff_lef.tcl)
+
+$(READBACK_DIR)/gds.record: $(HANDOFF_DIR)/bpu.gds $(LAYOUT_DIR)/bpu_final.def $(READBACK_STAMP)
+	$(call read_back,$(READBACK_PYTHON) $(PROJECT_DIR)/checks/handoff_gds.py $(HANDOFF_DIR)/bpu.gds \
+	  $(LAYOUT_DIR)/bpu_final.def $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt '$(call layout_setting,GDS_ALLOW_EMPTY)')
+
+$(READBACK_DIR)/timing_%.record: $(addprefix $(HANDOFF_DIR)/,bpu.v bpu_%.spef func.sdc droop_sensor_%.lib) \
+  $(READBACK_STAMP)
+	$(call read_back,HANDOFF_LIBS="$(filter-out %/droop_sensor_$*.lib,$(view_libs_$*)) $(HANDOFF_DIR)/droop_sensor_$*.lib" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/bpu.v HANDOFF_SPEF=$(HANDOFF_DIR)/bpu_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/func.sdc \
+	  HANDOFF_CORNER=$* HANDOFF_RECORD=$(READBACK_DIR)/timing_$*.txt HANDOFF_PATHS=$(READBACK_DIR)/paths_$*.rpt \
+	  sta -no_splash -exit $(PROJECT_DIR)/checks/handoff_timing.tcl)
+
+$(READBACK_DIR)/liberty_%.record: $(addprefix $(HANDOFF_DIR)/,bpu_%.lib droop_sensor_%.lib bpu.v) \
+  $(READBACK_DIR)/timing_%.record $(READBACK_STAMP)
+	$(call read_back,python3 $(PROJECT_DIR)/checks/handoff_liberty.py $(HANDOFF_DIR)/bpu.v $* $(HANDOFF_DIR)/bpu_$*.lib \
+	  $(HANDOFF_DIR)/droop_sensor_$*.lib $(READBACK_DIR)/timing_$*.txt)
+
+views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
+  $(foreach corner,$(VIEW_CORNERS),timing_$(corner).record liberty_$(corner).record))
 
 # The whole sign-off, from a clean build to GDS: the sign-off command, then
 # the project's own checks of the targets it does not measure. Every step
