@@ -91,8 +91,9 @@ First review
      - medium
      - ``fetch_redirect`` marks the first lookup of a new path. Lookups after
        a flush are off-path until it arrives, and fetch may withdraw a pending
-       request.
-     - ``+test=loop``
+       request. Since the flush change fetch must withdraw it in the flush
+       cycle itself (R-2).
+     - ``+test=loop``, ``+test=flush_race``
    * - DR-9
      - An ICGx1 in front of a macro clock pin (25 fF) gave 186 ps of delay and
        370 ps of slew at SS, so the pin could not be reached by 300 ps nor meet
@@ -156,7 +157,10 @@ Second review
        the pointer that the flush rewrites at the same edge, so two lookups
        could share an ID.
      - high
-     - ``fetch_ready`` is low in the cycle after every accepted flush.
+     - ``fetch_ready`` was made low in the cycle after every accepted flush.
+       After the freeze the lookup of that cycle is kept instead and takes
+       ``flush_id + 1`` through a bypass from the flush register (Review of
+       the flush change, R-1).
      - ``+test=flush_race``, and the ``fetch_ready`` check of every run
    * - 3
      - With the shadow structures full, the oldest entry was replaced. A burst
@@ -274,3 +278,105 @@ high-severity fault.
        where 40 entries give 45,080 cells; the rest is clock, scan-enable and
        hold buffers of the layout, which the layout work is reducing.
      - ``runs/synth_shadow_depth.rst``, the layout runs
+
+Review of the flush change
+--------------------------
+
+After the freeze, the lookup in the cycle after a flush was kept instead of
+being refused (design plan, IDs and flush). The change was given to a
+reviewer who had no part in it, with the requirements, the plan and the
+interface only, before the RTL changed. The reviewer worked the cases below
+cycle by cycle and found three faults, all fixed in the documents before the
+RTL. The directed cases run in ``+test=flush_race`` from its second part,
+with a direct expectation for each outcome that the interface states, and the
+model compares every output in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R-1
+     - The plan set ``next`` to ``flush_id + 1`` at the edge ending f+1 even
+       when the lookup accepted at that edge had taken ``flush_id + 1``. The
+       next lookup then took the same ID, overwrote its record, and with 63
+       outstanding a 64th ID was handed out.
+     - high
+     - ``next`` becomes ``flush_id + 2`` when a lookup transfers at that edge,
+       and the ready register counts from that value. The RTL was written so
+       from the start.
+     - ``+test=flush_race`` (IDs after consecutive flushes and at 63
+       outstanding), the RTL's assertion that no live record is overwritten
+   * - R-2
+     - Whatever fetch offers in f+1 now transfers and counts as the first
+       lookup after the flush. A wrong-path request with ``fetch_redirect``
+       still held in f+1 would become on-path and train the history.
+     - medium
+     - Fetch must see ``flush_valid`` in the cycle the block does, and offer
+       in f+1 only the new path's first lookup or nothing. The block cannot
+       tell the two apart.
+     - interface rule; the bench's fetch withdraws its request in the flush
+       cycle
+   * - R-3
+     - A resolution for a branch of ``flush_id`` above ``flush_slot`` that
+       arrives after the flush cycle passes, because the ID stays live, and
+       fills shadow state that outlives the flush. This held before the
+       change too.
+     - medium
+     - Retire sends no resolution after the flush cycle for such a branch,
+       and none later than f+1 for an ID after ``flush_id``.
+     - interface rule; the bench keeps to it
+   * - C-1
+     - Flushes in consecutive cycles, and two cycles apart.
+     - none
+     - Each applies in turn at its own f+1. The first lookup kept after the
+       last flush takes its ``flush_id + 1`` and hashes with its restored
+       history.
+     - ``+test=flush_race``
+   * - C-2
+     - A flush at 63 outstanding IDs, naming the last committed ID or the
+       youngest delivered one.
+     - none
+     - The first frees all 63 and raises ``fetch_ready`` in f+1. The second
+       frees nothing, and ``fetch_ready`` stays low until a beat.
+     - ``+test=flush_race``, ``+test=id_stall``
+   * - C-3
+     - A commit and a flush of one ID in one cycle.
+     - none
+     - Both apply, no ID stays outstanding, and the lookup in f+1 takes the
+       next ID.
+     - ``+test=flush_race``
+   * - C-4
+     - Resolutions at f, f+1 and f+2, for squashed IDs, surviving IDs and
+       ``flush_id`` itself.
+     - none
+     - Squashed IDs are ignored at f and f+1, and the new lookup's ID is not
+       live before its n+4. Surviving ones are written. ``flush_id`` above
+       ``flush_slot`` is R-3.
+     - ``+test=flush_race``
+   * - C-5
+     - A redirect lookup offered in f+1, or first in f+2.
+     - none
+     - Either way the first kept lookup takes ``flush_id + 1`` and starts
+       the new path.
+     - ``+test=flush_race``, ``+test=workload`` (restarts after 0 to 4 idle
+       cycles)
+   * - C-6
+     - A flush in the first cycle after the core reset ends, and after the
+       AXI reset alone ends.
+     - none
+     - The first is in the initialisation pass and is ignored. The first
+       flush taken after a core reset names ID 63 and restores a zero
+       history with ``flush_taken``. An AXI reset alone leaves flushes as in
+       mid-traffic.
+     - ``+test=flush_race``
+   * - C-7
+     - A flush during the initialisation pass, its last cycle included.
+     - none
+     - Ignored. ``fetch_ready`` rises on time, and the first lookup takes
+       ID 0.
+     - ``+test=flush_race``

@@ -132,8 +132,9 @@ Retire and execute obligations
 * ``commit_ready`` is low only during reset and the initialisation pass.
 * ``flush_id`` must name an outstanding ID or the most recently committed one.
 * Send at most one execute resolution for each branch, only for IDs that are
-  outstanding, and never one after the cycle of a flush for a branch that it
-  squashed, including branches of ``flush_id`` above ``flush_slot``.
+  outstanding. After a flush, send none for an ID after ``flush_id`` later
+  than the next cycle, and none at all for a branch of ``flush_id`` above
+  ``flush_slot``.
   The block cannot tell such a late resolution from one for the lookup that
   reused the ID.
 

@@ -377,10 +377,12 @@ Fetch may change or withdraw a request that has not transferred.
 * fewer than 63 IDs are outstanding in cycle k.
 
 Outstanding IDs are those from the oldest unretired ID up to the last one
-handed out, ``(next - oldest) mod 64``, counted after the commit beats and
-lookups that transferred at the edge ending k-1. When a flush was accepted in
-cycle k-1, ``next`` is taken as ``flush_id + 1``, since the flush frees every
-later ID, and the lookup accepted at that same edge does not count. At most 63
+handed out, ``(next - oldest) mod 64``. The count for cycle k includes the
+lookups that transferred at the edge ending k-1, and the commit beats that
+transferred at the edge ending k-2 or earlier, since a beat is registered
+before it frees its IDs. When a flush was accepted in cycle k-1, ``next`` is
+taken as ``flush_id + 1``, since the flush frees every later ID, and the
+lookup accepted at that same edge does not count. At most 63
 may be outstanding. A flush therefore never lowers ``fetch_ready``.
 
 The lookup accepted at the edge ending cycle n takes ID ``next``, and ``next``
@@ -430,11 +432,11 @@ see from the search cycle e+3 on, e being the cycle of the resolution at the
 port. The block expects one resolution a branch. A second one for the same ID
 and slot overwrites the first.
 
-Retire must never send a resolution after the flush cycle for a branch that
-the flush squashed, whether its ID lies after ``flush_id`` or it is a branch
-of ``flush_id`` above ``flush_slot``. A squashed ID may already belong to a new
-lookup, and a late resolution of ``flush_id`` above ``flush_slot`` would fill
-shadow state that outlives the flush.
+Retire must never send a resolution later than the cycle after the flush for
+an ID after ``flush_id``, because the ID may already belong to a new lookup. A
+resolution in that next cycle is ignored. For a branch of ``flush_id`` above
+``flush_slot`` none may follow the flush cycle at all, because the ID stays
+live and the resolution would fill shadow state that outlives the flush.
 
 
 Commit
@@ -690,9 +692,10 @@ Where requests meet
        proceed.
    * - A resolution one cycle before a flush
      - Ignored if the flush squashes it.
-   * - A resolution one cycle after a flush, for a squashed ID
+   * - A resolution one cycle after a flush, for an ID after ``flush_id``
      - Ignored, because the ID is no longer live. Retire must not send one
-       later than that.
+       later than that, and none at all after the flush cycle for a branch of
+       ``flush_id`` above ``flush_slot`` (Execute).
    * - A resolution two or more cycles before a flush that squashes it
      - It is written, and the flush frees it at the edge ending f+1.
    * - A commit and a flush naming the same ID in one cycle
@@ -731,9 +734,10 @@ Where requests meet
      - The outstanding count reads the registered pointers, so in f+1 it
        still counts the IDs that the flush frees at the end of that cycle.
    * - A lookup and a commit beat transferring at one edge
-     - Both count. ``fetch_ready`` in the next cycle reflects the outstanding
-       IDs after both, so it falls in exactly the cycle in which 63 are
-       reached.
+     - Both count, the lookup from the next cycle and the beat from the cycle
+       after. ``fetch_ready`` therefore falls in exactly the cycle in which 63
+       are reached, and a beat at that edge raises it again one cycle
+       later.
    * - A resolution in the cycle before the commit beat of its ID
      - The shadow entry is written as retired and freed one edge later,
        together with the commit's macro write.

@@ -425,9 +425,9 @@ f, including the one accepted at that edge, and loads no prediction register.
 The flush register that it loads drops nothing at the edge ending f+1. The
 flush does not lower ``fetch_ready``. Unless the core is in reset or
 initialising, the ready register is loaded at the edge ending f from the count
-that the flush leaves, ``(flush_id + 1 - oldest) mod 64`` with ``oldest``
-after any commit at the same edge, so a lookup can transfer at the edge ending
-f+1. That lookup takes ID ``flush_id + 1`` through a bypass from the flush
+that the flush leaves, ``(flush_id + 1 - oldest) mod 64`` with ``oldest`` as
+that edge updates it from the commit register, so a lookup can transfer at the
+edge ending f+1. That lookup takes ID ``flush_id + 1`` through a bypass from the flush
 register to the accept register's ID, and its hash stage in f+2 reads ``H``
 after the restore below. At the edge ending f+1:
 
@@ -883,7 +883,15 @@ block to 60,987 cells and 9,117 um2 of cell area, about 60% of the core
 RTL freeze
 ----------
 
-The RTL is frozen at commit 10c4db7 ("Set SHADOW_DEPTH to 40 and keep the
-reset bypass terms apart"). The first whole sign-off run and the layouts after
-it called for no RTL change. A later RTL change needs a reason from a report,
+The RTL was frozen at commit 10c4db7 ("Set SHADOW_DEPTH to 40 and keep the
+reset bypass terms apart"). A later RTL change needs a reason from a report,
 a review or a failing test, and coverage runs in CI from the freeze on.
+
+One change followed the freeze. The wrong-path workload at ``+seed=3`` missed
+one lookup a cycle, because ``fetch_ready`` was low in the cycle after each
+flush and its measured window held 62 flushes. The ready register now counts
+the IDs that the flush leaves, and the lookup accepted in the next cycle takes
+``flush_id + 1`` through a bypass from the flush register (IDs and flush). The
+change was reviewed before the RTL (design review, Review of the flush
+change). It touches ``bpu_id_table`` and the ID input of ``bpu_lookup_index``
+only.
