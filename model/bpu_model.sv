@@ -540,6 +540,10 @@ module bpu_model #(
     logic [5:0]  next_id_new;
     logic [5:0]  oldest_id_new;
     logic [63:0] live_new;
+    logic [5:0]  accept_id;
+    logic [5:0]  ready_count;
+    logic        record_write;
+    logic [5:0]  record_id;
     logic [7:0]  init_count_new;
     sbtb_entry_t sbtb_new [SBTB_DEPTH];
     sbuf_entry_t sbuf_new [SHADOW_DEPTH];
@@ -631,9 +635,10 @@ module bpu_model #(
       pred_id <= '0;
       pred_meta <= '0;
     end else begin
-      next_id_new = next_id;
       oldest_id_new = oldest_id;
       live_new = live;
+      record_write = 1'b0;
+      record_id = '0;
       for (int entry = 0; entry < SBTB_DEPTH; entry++)
         sbtb_new[entry] = sbtb[entry];
       for (int entry = 0; entry < SHADOW_DEPTH; entry++)
@@ -651,10 +656,9 @@ module bpu_model #(
       init_count <= init_count_new;
 
       // ACCEPT AND ID ALLOCATION
-      if (lookup_accept) begin
-        live_new[next_id] = 1'b1;
-        next_id_new = next_id + 6'd1;
-      end
+      // In the cycle after a flush the lookup takes flush_id + 1, ahead of the pointer update at this edge.
+      accept_id = flush_q.valid ? flush_q.id + 6'd1 : next_id;
+      next_id_new = accept_id + 6'(lookup_accept);
 
       // LOOKUP PIPELINE
       if (flush_accept) begin
@@ -665,7 +669,7 @@ module bpu_model #(
         stage_slots.hashed.lookup.valid <= 1'b0;
         pred_valid <= 1'b0;
       end else begin
-        stage_accept <= '{valid: lookup_accept, addr: fetch_addr, redirect: fetch_redirect, id: next_id};
+        stage_accept <= '{valid: lookup_accept, addr: fetch_addr, redirect: fetch_redirect, id: accept_id};
         stage_hashed <= hash_lookup(stage_accept, history);
         stage_read <= read_tables(stage_hashed);
         stage_slots <= resolve_slots(stage_read);
@@ -735,9 +739,11 @@ module bpu_model #(
           pred_meta <= meta;
           checkpoint[stage_slots.hashed.lookup.id] <= history;
           record_meta[stage_slots.hashed.lookup.id] <= meta;
+          record_write = 1'b1;
+          record_id = stage_slots.hashed.lookup.id;
 
           // A registered flush cannot meet a valid final stage, because every stage was emptied at the
-          // flush edge and fetch_ready is low in the next cycle.
+          // flush edge.
           if (on_path) begin
             history <= {history[62:0], taken};
             if (target == {block + 43'd1, 5'b00000}) begin
@@ -758,7 +764,6 @@ module bpu_model #(
         for (int id = 0; id < 64; id++)
           if (in_flush_window(6'(id), flush_q.id, next_id))
             live_new[id] = 1'b0;
-        next_id_new = flush_q.id + 6'd1;
         history <= {checkpoint[flush_q.id][62:0], flush_q.taken};
         mode <= MODE_WAIT;
       end
@@ -945,6 +950,9 @@ module bpu_model #(
       end
 
       // STATE UPDATE
+      // The record write sets its live bit after the frees, so a write wins over a free of the same ID.
+      if (record_write)
+        live_new[record_id] = 1'b1;
       next_id <= next_id_new;
       oldest_id <= oldest_id_new;
       live <= live_new;
@@ -952,7 +960,9 @@ module bpu_model #(
         sbtb[entry] <= sbtb_new[entry];
       for (int entry = 0; entry < SHADOW_DEPTH; entry++)
         sbuf[entry] <= sbuf_new[entry];
-      ready_q <= init_count_new == 8'd128 && !flush_accept && 6'(next_id_new - oldest_id_new) < 6'd63;
+      // A flush accepted at this edge frees every ID after flush_id, and the lookup accepted with it is dropped.
+      ready_count = flush_accept ? 6'(flush_id + 6'd1 - oldest_id_new) : 6'(next_id_new - oldest_id_new);
+      ready_q <= init_count_new == 8'd128 && ready_count < 6'd63;
     end
   end
 

@@ -291,8 +291,7 @@ module bpu_tb;
   logic [47:0] fetch_pc;
   bit fetch_restart;
   int fetch_epoch;
-  int stale_left;
-  logic [47:0] stale_addr;
+  int restart_wait;           // idle cycles before fetch offers the path after a flush
   bit fetch_on;
 
   // EXPECTED PREDICTIONS
@@ -330,6 +329,7 @@ module bpu_tb;
   int core_reset_left;
   int axi_reset_left;
   int core_reset_cycle;
+  int core_release_cycle;   // cycle in which rst_n was driven high again
   int axi_reset_cycle;
   bit core_quiet;
 
@@ -339,7 +339,7 @@ module bpu_tb;
   int commit_stall_pct;
   int wrong_exe_pct;
   int wrong_flush_pct;
-  int stale_pct;
+  int restart_wait_pct;
   int squash_redirect_pct;
   int mode_exe_pct;
   int mode_commit_pct;
@@ -359,16 +359,27 @@ module bpu_tb;
   bit commit_hold;
   bit flush_hold;
 
-  // WORKLOAD MEASUREMENT
-  int phase2_cycle;
-  int last_flush_cycle;
+  // MEASUREMENT WINDOWS
   int window_start;
   int window_end;
   int window_accepted;
-  int window_predictions;
-  int window_flushes;
-  int window_requests;
   bit window_done;
+
+  // WORKLOAD SEEDS
+  localparam int WORKLOAD_SEEDS = 4;
+  localparam int WORKLOAD_CYCLES = 1200;
+  int workload_seed;
+  int workload_done;        // seeds measured
+  int workload_state;       // 0 reset or initialising, 1 measuring, 2 draining
+  int workload_mark;
+  int workload_lowest;      // lowest lookup rate over the seeds, in percent
+  int seed_offered;         // cycles in which fetch offers a lookup
+  int seed_accepted;        // lookups transferred, the dropped ones included
+  int seed_flush_lookups;   // lookups transferred in a flush cycle
+  int seed_dropped;         // lookups dropped by a later flush
+  int seed_predictions;
+  int seed_flushes;
+  int seed_most_outstanding;
 
   // COUNTS
   int n_lookups;
@@ -386,7 +397,7 @@ module bpu_tb;
   int n_axi_writes;
   int n_alerts;
   int n_discarded;
-  int n_stale;
+  int n_probes;
   int n_coalesced;
   int last_commit_cycle;
   int stall_phase;
@@ -405,6 +416,8 @@ module bpu_tb;
   typedef struct {
     logic [11:0] addr;
     bit expect_zero;
+    logic [31:0] check_mask;   // bits of the read data that must equal check_value
+    logic [31:0] check_value;
   } axi_read_t;
   axi_write_t axi_wq [$];
   axi_read_t axi_rq [$];
@@ -545,28 +558,6 @@ module bpu_tb;
           add_branch(b, s, 1, region_addr(rnd(blocks), rnd(8)), 0, 0);
         end
       end
-    end
-    add_branch(blocks - 1, 7, 3, region_addr(0, 0), 0, 0);
-  endfunction
-
-  // Deterministic region: forward taken branches only, so after training every prediction is right.
-  function automatic void make_steady_region(logic [42:0] base, int blocks);
-    prog_kind.delete();
-    prog_target.delete();
-    prog_bias.delete();
-    prog_trip.delete();
-    prog_count.delete();
-    region_base = base;
-    region_blocks = blocks;
-    for (int b = 0; b < blocks - 1; b++) begin
-      int r;
-      int s;
-      if (!chance(60)) continue;
-      s = rnd(8);
-      r = rnd(100);
-      if (r < 50) add_branch(b, s, 3, region_addr(b + 1 + rnd(4), rnd(4)), 0, 0);
-      else if (r < 75) add_branch(b, s, 1, region_addr(b + 1 + rnd(4), rnd(4)), 100, 0);
-      else add_branch(b, s, 1, region_addr(rnd(blocks), rnd(8)), 0, 0);
     end
     add_branch(blocks - 1, 7, 3, region_addr(0, 0), 0, 0);
   endfunction
@@ -724,7 +715,7 @@ module bpu_tb;
     fetch_pc = start_pc;
     fetch_restart = 1;
     fetch_epoch++;
-    stale_left = 0;
+    restart_wait = 0;
     foreach (init_seen[i]) init_seen[i] = 0;
     init_active = 1;
     init_low_seen = 0;
@@ -865,11 +856,13 @@ module bpu_tb;
       return;
     end
     if (!core_quiet || !ready_prev) return;
-    outstanding = (port_next - port_oldest) & 63;
-    expect_ready = !flush_prev && outstanding < 63;
+    // a flush in the previous cycle leaves the IDs up to its own, and the lookup accepted with it is dropped
+    if (flush_prev) outstanding = (flush_prev_id + 1 - port_oldest) & 63;
+    else outstanding = (port_next - port_oldest) & 63;
+    expect_ready = outstanding < 63;
     if (d_fetch_ready !== expect_ready)
       fail($sformatf("fetch_ready=%0b with %0d IDs outstanding, flush in the previous cycle %0b", d_fetch_ready, outstanding, flush_prev));
-    if (outstanding == 63 && !flush_prev && stall_phase == 1) begin
+    if (outstanding == 63 && stall_phase == 1) begin
       stall_phase = 2;
       stall_count = 0;
     end
@@ -1068,6 +1061,7 @@ module bpu_tb;
       return;
     end
     n_predictions++;
+    if (workload_state > 0) seed_predictions++;
     if (pred_exp.size() == 0 || pred_exp[0].due != cyc) begin
       if (core_quiet) fail($sformatf("prediction ID %0d with no lookup accepted five cycles earlier", d_pred_id));
       return;
@@ -1084,6 +1078,7 @@ module bpu_tb;
     rec_pslot[id] = d_pred_slot;
     rec_ptarget[id] = d_pred_target;
     rec_meta[id] = d_pred_meta;
+    if (directed_on) return;
 
     fetch_path = rec_epoch[id] == fetch_epoch;
     if (dev_pending) begin
@@ -1102,7 +1097,7 @@ module bpu_tb;
       fetch_epoch++;
       fetch_pc = d_pred_target;
       fetch_restart = 1;
-      stale_left = 0;
+      restart_wait = 0;
     end
   endfunction
 
@@ -1123,7 +1118,7 @@ module bpu_tb;
     flush_slot = f.slot;
     flush_taken = f.taken;
     n_flushes++;
-    last_flush_cycle = cyc;
+    if (workload_state == 1) seed_flushes++;
 
     keep = 0;
     while (keep < order.size() && ((order[keep] - f.id - 1) & 63) >= window) keep++;
@@ -1148,16 +1143,13 @@ module bpu_tb;
       if (pred_exp[i].due > cyc) begin
         pred_exp.delete(i);
         n_dropped++;
+        if (workload_state > 0) seed_dropped++;
       end
     end
 
-    // fetch restarts at the flush target; it may keep its stale request up for a few cycles
-    if (fetch_valid && !fetch_redirect && chance(stale_pct)) begin
-      stale_left = 1 + rnd(4);
-      stale_addr = fetch_addr;
-    end else begin
-      stale_left = 0;
-    end
+    // Fetch restarts at the flush target, at once or after a few idle cycles. It withdraws its pending
+    // request, because in the next cycle it may offer only the first lookup of the new path.
+    restart_wait = chance(restart_wait_pct) ? 1 + rnd(4) : 0;
     fetch_epoch++;
     fetch_pc = f.pc;
     fetch_restart = 1;
@@ -1254,14 +1246,7 @@ module bpu_tb;
   bit force_retire_flush;
   logic [47:0] retire_flush_pc;
 
-  function automatic void drive_core();
-    bit do_flush;
-    flush_item_t f;
-    int pick;
-    int eligible [$];
-    bit commit_now;
-    int commit_now_id;
-
+  function automatic void idle_core_inputs();
     exe_valid = 0;
     exe_id = 6'(rnd(64));
     exe_addr = {$urandom, $urandom};
@@ -1282,6 +1267,17 @@ module bpu_tb;
     flush_id = 6'(rnd(64));
     flush_slot = 3'(rnd(8));
     flush_taken = chance(50);
+  endfunction
+
+  function automatic void drive_core();
+    bit do_flush;
+    flush_item_t f;
+    int pick;
+    int eligible [$];
+    bit commit_now;
+    int commit_now_id;
+
+    idle_core_inputs();
     commit_now = 0;
     commit_now_id = 0;
 
@@ -1413,11 +1409,29 @@ module bpu_tb;
   endfunction
 
   // FETCH DRIVER
+  // Take the next ID for the lookup that transfers at the edge ending this cycle and expect its prediction.
+  function automatic int record_lookup();
+    int id;
+    pred_exp_t p;
+    id = next_id;
+    next_id = (next_id + 1) & 63;
+    rec_addr[id] = fetch_addr;
+    rec_epoch[id] = fetch_epoch;
+    port_next = (port_next + 1) & 63;
+    rec_arrived[id] = 0;
+    rec_kind[id] = KIND_PENDING;
+    rec_exe_left[id] = 0;
+    order.push_back(id);
+    p.id = id;
+    p.due = cyc + 5;
+    pred_exp.push_back(p);
+    n_lookups++;
+    return id;
+  endfunction
+
   function automatic void drive_fetch();
     bit accepted;
-    bit stale;
     bit probe;
-    stale = 0;
     probe = 0;
     fetch_valid = 0;
     fetch_addr = {$urandom, $urandom};
@@ -1431,12 +1445,8 @@ module bpu_tb;
     end
     if (!check_on || !fetch_on || core_reset_left > 0) return;
     if (commit_lockstep && !lockstep_fetch_ok(fetch_pc[47:5])) return;
-    if (stale_left > 0) begin
-      fetch_valid = 1;
-      fetch_addr = stale_addr;
-      fetch_redirect = 0;
-      stale_left--;
-      stale = 1;
+    if (restart_wait > 0) begin
+      restart_wait--;
     end else if (!chance(bubble_pct)) begin
       fetch_valid = 1;
       fetch_addr = {fetch_pc[47:2], 2'(rnd(4))};
@@ -1444,7 +1454,6 @@ module bpu_tb;
       // a lookup of some other block in place of the next one: off-path, so fetch restarts after it
       if (!fetch_restart && probe_pct > 0 && chance(probe_pct)) begin
         fetch_addr = region_addr(rnd(region_blocks), rnd(8));
-        stale = 1;
         probe = 1;
       end
     end else if (flush_valid && chance(squash_redirect_pct)) begin
@@ -1453,29 +1462,19 @@ module bpu_tb;
       fetch_redirect = 1;
     end
     accepted = fetch_valid && d_fetch_ready === 1'b1 && !flush_valid;
-    if (window_start > 0 && cyc >= window_start && cyc < window_end) begin
-      if (fetch_valid) window_requests++;
-      if (accepted) window_accepted++;
+    if (window_start > 0 && cyc >= window_start && cyc < window_end && accepted) window_accepted++;
+    if (workload_state == 1 && fetch_valid) begin
+      seed_offered++;
+      if (d_fetch_ready === 1'b1) seed_accepted++;
+      if (d_fetch_ready === 1'b1 && flush_valid) seed_flush_lookups++;
     end
     if (accepted) begin
       int id;
-      pred_exp_t p;
       accept_cycle[cyc % 8] = cyc;
       accept_block[cyc % 8] = fetch_addr[47:5];
-      id = next_id;
-      next_id = (next_id + 1) & 63;
-      rec_addr[id] = fetch_addr;
-      rec_epoch[id] = stale ? -1 : fetch_epoch;
-      port_next = (port_next + 1) & 63;
-      rec_arrived[id] = 0;
-      rec_kind[id] = KIND_PENDING;
-      rec_exe_left[id] = 0;
-      order.push_back(id);
-      p.id = id;
-      p.due = cyc + 5;
-      pred_exp.push_back(p);
-      n_lookups++;
-      if (rec_epoch[id] == -1) n_stale++;
+      id = record_lookup();
+      rec_epoch[id] = probe ? -1 : fetch_epoch;
+      if (probe) n_probes++;
       if (probe) fetch_restart = 1;
       if (rec_epoch[id] == fetch_epoch) begin
         fetch_pc = next_block(fetch_addr);
@@ -1503,7 +1502,15 @@ module bpu_tb;
     axi_read_t r;
     r.addr = addr;
     r.expect_zero = 0;
+    r.check_mask = 0;
+    r.check_value = 0;
     axi_rq.push_back(r);
+  endfunction
+
+  function automatic void axi_read_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value);
+    axi_read(addr);
+    axi_rq[axi_rq.size() - 1].check_mask = mask;
+    axi_rq[axi_rq.size() - 1].check_value = value;
   endfunction
 
   function automatic void axi_random_op();
@@ -1618,6 +1625,12 @@ module bpu_tb;
           if (r_cur.addr == 12'h000 && hs_rdata != 32'h4250_5501) fail($sformatf("ID register reads %08h", hs_rdata));
           if (r_cur.expect_zero && r_zero_ok && hs_rdata != 0)
             fail($sformatf("counter %03h reads %0d during core reset", r_cur.addr, hs_rdata));
+          if (r_cur.check_mask != 0) begin
+            direct_checks++;
+            if ((hs_rdata & r_cur.check_mask) != r_cur.check_value)
+              fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", r_cur.addr, hs_rdata,
+                             r_cur.check_value, r_cur.check_mask));
+          end
         end
         r_busy = 0;
         n_axi_reads++;
@@ -1647,6 +1660,569 @@ module bpu_tb;
     if (axi_wq.size() == 0 && axi_rq.size() == 0 && chance(axi_pct)) axi_random_op();
   endfunction
 
+  // DIRECTED SEQUENCES
+  // A script drives fetch and the core side cycle by cycle in place of the program. The model still checks
+  // every output in every cycle, and the script checks the outcomes that the interface document states.
+  localparam logic [42:0] FLUSH_BLOCKS = 43'h5_5000;
+  localparam logic [42:0] FILL_BLOCKS = 43'h2A_0000;      // bits [13:7] zero, so block i has table 1 index i
+  localparam logic [42:0] ZERO_TAG_BLOCK = 43'h48D1_4AA5; // bits [8:0] equal bits [17:9]
+  localparam logic [42:0] TWIN_BLOCK = 43'h48D1_4CA5;     // same base index and BTB set, other tags
+  localparam logic [42:0] CHAIN_BLOCKS = 43'h3C_1000;
+  localparam logic [42:0] KEY_BLOCKS = 43'h3D_2000;
+  localparam logic [42:0] WAY_BLOCK = 43'h3E_3080;    // a BTB set that no other block of the script uses
+  localparam int SHADOW_FILLERS = 27;
+
+  bit directed_on;
+  int script_state;
+  int script_mark;              // cycle in which the script entered script_state
+  int script_slot;
+  int script_ids [string];      // IDs of the script's lookups, by name
+  int direct_checks;
+  bit script_commit_now;
+  int script_commit_id;
+  bit script_flush_now;
+
+  function automatic void script_go(int state);
+    script_state = state;
+    script_mark = cyc;
+  endfunction
+
+  function automatic void expect_value(string what, logic [63:0] got, logic [63:0] want);
+    direct_checks++;
+    if (got !== want) fail($sformatf("%s: %0h, expected %0h", what, got, want));
+  endfunction
+
+  function automatic logic [47:0] block_at(logic [42:0] base, int index);
+    return {base + 43'(index), 5'd0};
+  endfunction
+
+  function automatic bit axi_idle();
+    return axi_rq.size() == 0 && axi_wq.size() == 0 && !r_busy && !w_busy;
+  endfunction
+
+  // Offer a lookup. It keeps an ID and a prediction when it transfers outside a flush cycle.
+  function automatic bit script_lookup(string name, logic [47:0] addr, bit redirect);
+    fetch_valid = 1;
+    fetch_addr = addr;
+    fetch_redirect = redirect;
+    if (d_fetch_ready !== 1'b1 || flush_valid) return 0;
+    script_ids[name] = record_lookup();
+    return 1;
+  endfunction
+
+  function automatic void script_must_lookup(string name, logic [47:0] addr, bit redirect);
+    if (!script_lookup(name, addr, redirect)) fail($sformatf("directed lookup %s not accepted", name));
+  endfunction
+
+  function automatic bit script_arrived(string name);
+    return script_ids.exists(name) && rec_arrived[script_ids[name]];
+  endfunction
+
+  function automatic logic [63:0] script_meta(string name);
+    return rec_meta[script_ids[name]];
+  endfunction
+
+  function automatic void expect_prediction(string what, string name, bit taken, int slot, logic [47:0] target);
+    int id;
+    id = script_ids[name];
+    expect_value({what, ": taken, slot, target"}, {rec_ptaken[id], rec_pslot[id], rec_ptarget[id]},
+                 {taken, 3'(slot), target});
+  endfunction
+
+  function automatic void script_exe(string name, int slot, bit cond, bit taken, logic [47:0] target);
+    int id;
+    id = script_ids[name];
+    exe_valid = 1;
+    exe_id = 6'(id);
+    exe_addr = rec_addr[id][47:5];
+    exe_slot = 3'(slot);
+    exe_cond = cond;
+    exe_taken = taken;
+    exe_target = target;
+    n_exes++;
+  endfunction
+
+  function automatic void script_commit(int id, bit branch, int slot, bit cond, bit taken, logic [47:0] target);
+    commit_valid = 1;
+    commit_id = 6'(id);
+    commit_addr = rec_addr[id][47:5];
+    commit_slot = 3'(slot);
+    commit_cond = cond;
+    commit_taken = taken;
+    commit_target = target;
+    commit_meta = rec_meta[id];
+    commit_branch = branch;
+    if (branch) begin
+      expect_commit_writes(cyc + 2, commit_addr, commit_slot, cond, taken, target, commit_meta);
+      n_branch_commits++;
+    end
+    while (order.size() > 0 && order[0] != id) void'(order.pop_front());
+    if (order.size() > 0) void'(order.pop_front());
+    have_committed = 1;
+    last_committed = id;
+    n_commits++;
+    last_commit_cycle = cyc;
+    script_commit_now = 1;
+    script_commit_id = id;
+  endfunction
+
+  function automatic void script_flush(int id, int slot, bit taken);
+    flush_item_t f;
+    f.id = id;
+    f.slot = 3'(slot);
+    f.taken = taken;
+    f.pc = 0;
+    f.arch = 1;
+    f.on_commit = 0;
+    f.delay = 0;
+    f.due = cyc;
+    apply_flush(f);
+    script_flush_now = 1;
+  endfunction
+
+  function automatic void drive_directed();
+    // the port view takes the previous cycle's commit and flush before this cycle's lookup counts
+    advance_port_view(0, 0, 0, 0);
+    idle_core_inputs();
+    fetch_valid = 0;
+    fetch_addr = {$urandom, $urandom};
+    fetch_redirect = chance(50);
+    script_commit_now = 0;
+    script_commit_id = 0;
+    script_flush_now = 0;
+    if (test == "flush_race") flush_script();
+    else shadow_script();
+    advance_port_view(script_commit_now, script_commit_id, script_flush_now, int'(flush_id));
+  endfunction
+
+  // FLUSH CASES
+  function automatic void flush_script();
+    int t;
+    logic [63:0] meta;
+    t = cyc - script_mark;
+    case (script_state)
+      0: begin
+        core_reset_left = 6;
+        script_go(1);
+      end
+
+      // A flush, a resolution and a lookup in the first cycle out of reset and in the initialisation pass
+      // are ignored. The first cycle that takes a flush comes 130 cycles after the release, and its flush
+      // names ID 63, the one before the first ID after a reset.
+      1: begin
+        if (core_release_cycle > script_mark
+            && (cyc == core_release_cycle + 2 || cyc == core_release_cycle + 40)) begin
+          flush_valid = 1;
+          exe_valid = 1;
+          fetch_valid = 1;
+        end
+        if (core_release_cycle > script_mark && d_commit_ready === 1'b1) begin
+          expect_value("cycles from the reset release to the first ready", cyc - core_release_cycle, 130);
+          script_flush(63, 7, 1);
+          fetch_valid = 1;
+          fetch_addr = block_at(FLUSH_BLOCKS, 0);
+          fetch_redirect = 1;
+          script_go(2);
+        end
+      end
+      2: begin
+        expect_value("fetch_ready in the cycle after a flush", d_fetch_ready, 1);
+        script_must_lookup("a0", block_at(FLUSH_BLOCKS, 0), 1);
+        expect_value("ID of the lookup accepted in the cycle after the flush", script_ids["a0"], 0);
+        script_go(3);
+      end
+      3: begin
+        script_must_lookup($sformatf("a%0d", t), block_at(FLUSH_BLOCKS, t), 0);
+        if (t == 9) script_go(4);
+      end
+
+      // flushes in consecutive cycles, with a lookup transferring in each
+      4: if (script_arrived("a9")) begin
+        script_flush(script_ids["a7"], 7, 0);
+        fetch_valid = 1;
+        fetch_addr = block_at(FLUSH_BLOCKS, 20);
+        fetch_redirect = 1;
+        script_go(5);
+      end
+      5: begin
+        expect_value("fetch_ready between two flushes", d_fetch_ready, 1);
+        script_flush(script_ids["a5"], 7, 1);
+        fetch_valid = 1;
+        fetch_addr = block_at(FLUSH_BLOCKS, 20);
+        fetch_redirect = 1;
+        script_go(6);
+      end
+      6: begin
+        script_must_lookup("b0", block_at(FLUSH_BLOCKS, 20), 1);
+        expect_value("ID of the lookup after two flushes in a row", script_ids["b0"], (script_ids["a5"] + 1) & 63);
+        script_go(7);
+      end
+
+      // a redirect first offered two cycles after a flush
+      7: if (script_arrived("b0")) begin
+        script_flush(script_ids["b0"], 7, 0);
+        script_go(8);
+      end
+      8: if (t == 2) begin
+        script_must_lookup("b1", block_at(FLUSH_BLOCKS, 30), 1);
+        expect_value("ID of a redirect first offered two cycles after a flush", script_ids["b1"],
+                     (script_ids["b0"] + 1) & 63);
+        script_go(9);
+      end
+      9: if (script_arrived("b1")) begin
+        meta = script_meta("b1");
+        expect_value("on-path flag of that redirect", meta[60], 1);
+        script_go(10);
+      end
+
+      // resolutions at f and f+1 for squashed IDs, the one at f+1 naming the ID that the lookup accepted in
+      // that cycle takes, and at f+2 for a kept ID
+      10: begin
+        script_must_lookup($sformatf("c%0d", t - 1), block_at(FLUSH_BLOCKS, 40 + t - 1), t == 1);
+        if (t == 6) script_go(11);
+      end
+      11: if (script_arrived("c5")) begin
+        script_flush(script_ids["c2"], 7, 0);
+        script_exe("c4", 2, 0, 1, block_at(FLUSH_BLOCKS, 60));
+        script_go(12);
+      end
+      12: begin
+        script_exe("c3", 2, 0, 1, block_at(FLUSH_BLOCKS, 61));
+        script_must_lookup("d0", block_at(FLUSH_BLOCKS, 50), 1);
+        expect_value("ID of the lookup accepted beside a resolution for the freed ID", script_ids["d0"],
+                     script_ids["c3"]);
+        script_go(13);
+      end
+      13: begin
+        script_exe("c1", 3, 0, 1, block_at(FLUSH_BLOCKS, 62));
+        script_go(14);
+      end
+
+      // resolutions at f, f+1 and f+2 for IDs that a flush of the youngest ID keeps
+      14: begin
+        script_must_lookup($sformatf("e%0d", t - 1), block_at(FLUSH_BLOCKS, 70 + t - 1), t == 1);
+        if (t == 4) script_go(15);
+      end
+      15: if (script_arrived("e3")) begin
+        script_flush(script_ids["e3"], 7, 0);
+        script_exe("e0", 1, 0, 1, block_at(FLUSH_BLOCKS, 63));
+        script_go(16);
+      end
+      16: begin
+        if (t == 1) script_exe("e1", 1, 0, 1, block_at(FLUSH_BLOCKS, 64));
+        if (t == 2) script_exe("e2", 1, 0, 1, block_at(FLUSH_BLOCKS, 65));
+        if (t == 4) script_must_lookup("x1", block_at(FLUSH_BLOCKS, 41), 1);
+        if (t == 5) script_must_lookup("x3", block_at(FLUSH_BLOCKS, 43), 1);
+        if (t == 6) script_must_lookup("x4", block_at(FLUSH_BLOCKS, 44), 1);
+        if (t == 7) script_must_lookup("y0", block_at(FLUSH_BLOCKS, 70), 1);
+        if (t == 8) script_must_lookup("y1", block_at(FLUSH_BLOCKS, 71), 1);
+        if (t == 9) script_must_lookup("y2", block_at(FLUSH_BLOCKS, 72), 1);
+        if (t == 9) script_go(17);
+      end
+      17: if (script_arrived("y2")) begin
+        expect_prediction("kept resolution at f+2", "x1", 1, 3, block_at(FLUSH_BLOCKS, 62));
+        expect_prediction("squashed resolution at f+1", "x3", 0, 7, block_at(FLUSH_BLOCKS, 44));
+        expect_prediction("squashed resolution at f", "x4", 0, 7, block_at(FLUSH_BLOCKS, 45));
+        expect_prediction("kept resolution at f", "y0", 1, 1, block_at(FLUSH_BLOCKS, 63));
+        expect_prediction("kept resolution at f+1", "y1", 1, 1, block_at(FLUSH_BLOCKS, 64));
+        expect_prediction("kept resolution at f+2", "y2", 1, 1, block_at(FLUSH_BLOCKS, 65));
+        script_go(18);
+      end
+
+      // a commit and a flush of one ID in one cycle leave no ID outstanding
+      18: begin
+        script_must_lookup($sformatf("g%0d", t - 1), block_at(FLUSH_BLOCKS, 80 + t - 1), t == 1);
+        if (t == 4) script_go(19);
+      end
+      19: if (script_arrived("g3")) begin
+        script_exe("g1", 5, 0, 1, block_at(FLUSH_BLOCKS, 66));
+        script_go(20);
+      end
+      20: begin
+        if (t == 1) script_exe("g2", 6, 0, 1, block_at(FLUSH_BLOCKS, 67));
+        if (t == 2) begin
+          script_commit(script_ids["g1"], 0, 7, 0, 0, 0);
+          script_flush(script_ids["g1"], 2, 0);
+        end
+        if (t == 8) axi_read_expect(12'h008, 32'h1f3f_3f00, 32'h0);
+        if (t > 8 && axi_idle()) script_go(21);
+      end
+      21: begin
+        script_must_lookup("h0", block_at(FLUSH_BLOCKS, 90), 1);
+        expect_value("ID of the next lookup after a commit and a flush of one ID", script_ids["h0"],
+                     (script_ids["g1"] + 1) & 63);
+        script_go(22);
+      end
+
+      // 63 outstanding IDs: a flush of the youngest keeps fetch_ready low, and one of the last committed
+      // ID frees them all
+      22: begin
+        if (d_fetch_ready === 1'b1) script_must_lookup($sformatf("k%0d", t), block_at(FLUSH_BLOCKS, 100 + t), 0);
+        else if (rec_arrived[(next_id + 63) & 63]) begin
+          expect_value("outstanding IDs when fetch_ready falls", (port_next - port_oldest) & 63, 63);
+          script_flush((next_id + 63) & 63, 7, 0);
+          script_go(23);
+        end
+      end
+      23: if (t == 1) begin
+        expect_value("fetch_ready after a flush of the youngest of 63 IDs", d_fetch_ready, 0);
+        script_flush(last_committed, 7, 1);
+        script_go(24);
+      end
+      24: begin
+        expect_value("fetch_ready after a flush of the last committed ID", d_fetch_ready, 1);
+        script_must_lookup("m0", block_at(FLUSH_BLOCKS, 200), 1);
+        expect_value("ID after a flush at 63 outstanding IDs", script_ids["m0"], (last_committed + 1) & 63);
+        axi_pct = 0;
+        axi_reset_left = 8;
+        script_go(25);
+      end
+
+      // a flush in the first cycle after an AXI reset ends
+      25: if (d_s_axi_awready === 1'b0) script_go(26);
+      26: if (d_s_axi_awready === 1'b1) begin
+        script_flush(script_ids["m0"], 7, 0);
+        script_go(27);
+      end
+      27: begin
+        script_must_lookup("n0", block_at(FLUSH_BLOCKS, 210), 1);
+        expect_value("ID of the lookup after a flush at the end of an AXI reset", script_ids["n0"],
+                     (script_ids["m0"] + 1) & 63);
+        script_go(28);
+      end
+      28: if (script_arrived("n0")) begin
+        script_commit(script_ids["n0"], 0, 7, 0, 0, 0);
+        script_go(29);
+      end
+      29: if (t == 10) begin
+        $display("directed flush cases: %0d direct checks", direct_checks);
+        run_cycles = cyc + 5;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // SHADOW STRUCTURE CASES
+  // With a zero history, every tag of a block whose bits [8:0] equal bits [17:9] is zero and hits the
+  // cleared tagged tables, so table 4 provides. With history bit 27 alone set, tables 1 to 3 still hit
+  // and table 3 provides. The lowest free shadow buffer entry is taken, so the resolutions below fill
+  // entries 0 to 26 with fillers, then 27 with a table-4 entry of that block at slot 6, 28 with a base-table
+  // entry of the same index and slot, and 29 with a table-3 entry at slot 0. Lookups then read each of them.
+  function automatic void shadow_script();
+    int t;
+    logic [63:0] meta;
+    t = cyc - script_mark;
+    case (script_state)
+      0: begin
+        core_reset_left = 6;
+        script_go(1);
+      end
+      1: if (core_release_cycle > script_mark && d_commit_ready === 1'b1) script_go(2);
+
+      // the main BTB learns a conditional branch at slot 0 of every filler block and of the zero-tag block
+      2: begin
+        if (t <= SHADOW_FILLERS) begin
+          script_must_lookup($sformatf("train%0d", t - 1), block_at(FILL_BLOCKS, t - 1), 0);
+        end else begin
+          script_must_lookup("train_zero", {ZERO_TAG_BLOCK, 5'd0}, 0);
+          script_go(3);
+        end
+      end
+      3: if (script_arrived("train_zero")) script_go(4);
+      4: begin
+        if (t <= SHADOW_FILLERS) begin
+          script_commit(script_ids[$sformatf("train%0d", t - 1)], 1, 0, 1, 1, block_at(FILL_BLOCKS, 40 + t));
+        end else begin
+          script_commit(script_ids["train_zero"], 1, 0, 1, 1, block_at(FILL_BLOCKS, 80));
+          script_go(5);
+        end
+      end
+
+      // a second branch of the zero-tag block at slot 6 takes the next BTB way, and the twin block learns
+      // its branch at slot 6 in the shadow BTB
+      5: begin
+        if (t == 4) script_must_lookup("train_zero6", {ZERO_TAG_BLOCK, 3'd6, 2'd0}, 0);
+        if (t == 5) begin
+          script_must_lookup("twin_first", {TWIN_BLOCK, 3'd6, 2'd0}, 0);
+          script_go(6);
+        end
+      end
+      6: if (script_arrived("twin_first")) begin
+        meta = script_meta("twin_first");
+        expect_value("twin block branch known at first", meta[3], 0);
+        script_commit(script_ids["train_zero6"], 1, 6, 1, 1, block_at(FILL_BLOCKS, 81));
+        script_exe("twin_first", 6, 1, 1, block_at(FILL_BLOCKS, 90));
+        script_go(7);
+      end
+
+      // filler resolutions take shadow buffer entries 0 to 26
+      7: begin
+        if (t <= SHADOW_FILLERS) script_must_lookup($sformatf("fill%0d", t - 1), block_at(FILL_BLOCKS, t - 1), 0);
+        else if (script_arrived($sformatf("fill%0d", SHADOW_FILLERS - 1))) script_go(8);
+      end
+      8: begin
+        if (t <= SHADOW_FILLERS) begin
+          meta = script_meta($sformatf("fill%0d", t - 1));
+          expect_value("filler prediction known at slot 0", meta[3:0], 4'b1000);
+          script_exe($sformatf("fill%0d", t - 1), 0, 1, 0, 0);
+        end else begin
+          script_go(9);
+        end
+      end
+
+      // entry 27 takes table 4 at slot 6 with counter 1, entry 28 the base table at that index and slot with 0
+      9: begin
+        script_must_lookup("zero_t4", {ZERO_TAG_BLOCK, 3'd6, 2'd0}, 0);
+        script_go(10);
+      end
+      10: if (script_arrived("zero_t4")) begin
+        meta = script_meta("zero_t4");
+        expect_value("zero-tag block at a zero history: provider, slot", {meta[12:10], meta[2:0]}, {3'd4, 3'd6});
+        script_exe("zero_t4", 6, 1, 1, block_at(FILL_BLOCKS, 91));
+        script_go(11);
+      end
+      11: begin
+        script_must_lookup("twin_base", {TWIN_BLOCK, 3'd6, 2'd0}, 0);
+        script_go(12);
+      end
+      12: if (script_arrived("twin_base")) begin
+        meta = script_meta("twin_base");
+        expect_value("twin block: provider, slot, branch from the shadow BTB", {meta[12:10], meta[2:0], meta[7]},
+                     {3'd0, 3'd6, 1'b1});
+        script_exe("twin_base", 6, 1, 0, block_at(FILL_BLOCKS, 90));
+        script_go(13);
+      end
+      13: if (t == 2) begin
+        script_must_lookup("zero_check", {ZERO_TAG_BLOCK, 3'd6, 2'd0}, 0);
+        script_go(14);
+      end
+      14: if (script_arrived("zero_check")) begin
+        meta = script_meta("zero_check");
+        expect_value("zero-tag lookup: provider, shadow counter flag, provider counter, base counter",
+                     {meta[12:10], meta[56], meta[31:29], meta[55:54]}, {3'd4, 1'b1, 3'd1, 2'd0});
+        // a taken flush of the youngest ID frees nothing and leaves a history of 1
+        script_flush(script_ids["zero_check"], 7, 1);
+        script_go(15);
+      end
+
+      // 27 on-path predictions, none taken, move that bit up to history bit 27
+      15: begin
+        if (t <= 27) script_must_lookup($sformatf("chain%0d", t - 1), block_at(CHAIN_BLOCKS, t - 1), t == 1);
+        else if (script_arrived("chain26")) script_go(16);
+      end
+
+      // entry 29 takes table 3 at slot 0 with counter 1
+      16: begin
+        script_must_lookup("zero_t3", {ZERO_TAG_BLOCK, 5'd0}, 0);
+        script_go(17);
+      end
+      17: if (script_arrived("zero_t3")) begin
+        meta = script_meta("zero_t3");
+        expect_value("provider of the zero-tag block at history bit 27", meta[12:10], 3);
+        script_exe("zero_t3", 0, 1, 1, block_at(FILL_BLOCKS, 92));
+        script_go(18);
+      end
+      18: if (t == 2) begin
+        script_must_lookup("zero_t3_check", {ZERO_TAG_BLOCK, 5'd0}, 0);
+        script_go(19);
+      end
+      19: if (script_arrived("zero_t3_check")) begin
+        meta = script_meta("zero_t3_check");
+        expect_value("table-3 lookup: provider, shadow counter flag, provider counter",
+                     {meta[12:10], meta[56], meta[31:29]}, {3'd3, 1'b1, 3'd1});
+        axi_read_expect(12'h008, 32'h1f3f_0000, {8'h01, 8'd30, 16'h0});
+        script_go(20);
+      end
+      20: if (axi_idle()) begin
+        script_commit(script_ids["zero_t3_check"], 0, 7, 0, 0, 0);
+        script_go(21);
+      end
+      21: if (t == 4) begin
+        axi_read_expect(12'h008, 32'h1f3f_3f00, 32'h0);
+        script_go(22);
+      end
+      22: if (axi_idle()) script_go(23);
+
+      // shadow BTB keys: an older entry keeps its key against a younger resolution, and a younger entry
+      // gives way to an older one
+      23: begin
+        case (t)
+          1: script_must_lookup("key_a", block_at(KEY_BLOCKS, 0), 1);
+          2: script_must_lookup("key_b", block_at(KEY_BLOCKS, 0), 0);
+          3: script_must_lookup("key_c", block_at(KEY_BLOCKS, 1), 0);
+          4: begin
+            script_must_lookup("key_d", block_at(KEY_BLOCKS, 1), 0);
+            script_go(24);
+          end
+          default: ;
+        endcase
+      end
+      24: if (script_arrived("key_d")) script_go(25);
+      25: begin
+        case (t)
+          1: script_exe("key_a", 3, 0, 1, block_at(KEY_BLOCKS, 40));
+          2: script_exe("key_b", 3, 0, 1, block_at(KEY_BLOCKS, 50));
+          3: script_exe("key_d", 3, 0, 1, block_at(KEY_BLOCKS, 51));
+          4: script_exe("key_c", 3, 0, 1, block_at(KEY_BLOCKS, 41));
+          6: script_must_lookup("key_check0", block_at(KEY_BLOCKS, 0), 0);
+          7: begin
+            script_must_lookup("key_check1", block_at(KEY_BLOCKS, 1), 0);
+            script_go(26);
+          end
+          default: ;
+        endcase
+      end
+      26: if (script_arrived("key_check1")) begin
+        // the younger resolution was dropped, and the older one replaced the younger entry
+        expect_prediction("key held by an older entry", "key_check0", 1, 3, block_at(KEY_BLOCKS, 40));
+        expect_prediction("key held by a younger entry", "key_check1", 1, 3, block_at(KEY_BLOCKS, 41));
+        meta = script_meta("key_check0");
+        expect_value("key held by an older entry: from the shadow BTB", meta[7], 1);
+        axi_read_expect(12'h008, 32'h1f00_0000, 32'h0200_0000);
+        script_go(27);
+      end
+      27: if (axi_idle()) begin
+        script_commit(script_ids["key_check1"], 0, 7, 0, 0, 0);
+        script_slot = 0;
+        script_go(28);
+      end
+
+      // jumps to the next block at slots 0 to 3 of one block fill the four ways of its BTB set, one at a time
+      28: if (t == 4) begin
+        script_must_lookup("way_train", {WAY_BLOCK, 3'(script_slot), 2'd0}, 0);
+        script_go(29);
+      end
+      29: if (script_arrived("way_train")) begin
+        script_commit(script_ids["way_train"], 1, script_slot, 0, 1, block_at(WAY_BLOCK, 1));
+        script_slot++;
+        script_go((script_slot < 4) ? 28 : 30);
+      end
+
+      // a taken jump from way 3 to the next block leaves the next lookup on-path without a redirect
+      30: begin
+        if (t == 4) script_must_lookup("way_jump", {WAY_BLOCK, 3'd3, 2'd0}, 1);
+        if (t == 5) begin
+          script_must_lookup("way_next", block_at(WAY_BLOCK, 1), 0);
+          script_go(31);
+        end
+      end
+      31: if (script_arrived("way_next")) begin
+        meta = script_meta("way_jump");
+        expect_value("jump from way 3: taken, slot, main BTB hit, way", {meta[8], meta[2:0], meta[4], meta[6:5]},
+                     {1'b1, 3'd3, 1'b1, 2'd3});
+        meta = script_meta("way_next");
+        expect_value("on-path flag of the lookup after a jump to the next block", meta[60], 1);
+        script_commit(script_ids["way_next"], 0, 7, 0, 0, 0);
+        script_go(32);
+      end
+      32: if (t == 10) begin
+        $display("directed shadow cases: %0d direct checks", direct_checks);
+        run_cycles = cyc + 5;
+      end
+      default: ;
+    endcase
+  endfunction
+
   // TEST SETUP
   function automatic void setup_test();
     run_cycles = 3000;
@@ -1655,7 +2231,7 @@ module bpu_tb;
     commit_stall_pct = 10;
     wrong_exe_pct = 60;
     wrong_flush_pct = 0;
-    stale_pct = 15;
+    restart_wait_pct = 15;
     squash_redirect_pct = 30;
     mode_exe_pct = 70;
     mode_commit_pct = 15;
@@ -1677,7 +2253,9 @@ module bpu_tb;
     start_pc = 0;
     case (test)
       "workload": begin
-        run_cycles = 4000;
+        run_cycles = 7000;
+        workload_state = 0;
+        commit_stall_pct = 0;
         wrong_flush_pct = 10;
         make_region(43'h12_3400, 96, 70, 15, 10, 30, 25);
       end
@@ -1689,7 +2267,7 @@ module bpu_tb;
         run_cycles = 900;
         bubble_pct = 0;
         commit_stall_pct = 0;
-        stale_pct = 0;
+        restart_wait_pct = 0;
         // the block number carries from bit 6 to bit 42 half way through
         make_region(43'h3ff_ffff_ff80, 256, 0, 0, 0, 0, 0);
       end
@@ -1699,6 +2277,7 @@ module bpu_tb;
         make_region(43'h2_0300, 64, 60, 20, 10, 30, 20);
       end
       "flush_race": begin
+        run_cycles = 4000;
         exe_delay_max = 2;
         wrong_exe_pct = 100;
         wrong_flush_pct = 30;
@@ -1709,13 +2288,13 @@ module bpu_tb;
         make_region(43'h3_1000, 48, 80, 40, 10, 20, 50);
       end
       "loop": begin
-        stale_pct = 50;
+        restart_wait_pct = 50;
         probe_pct = 3;
         make_region(43'h4_2000, 32, 70, 20, 70, 15, 5);
       end
       "shadow_full": begin
-        run_cycles = 8600;
-        watchdog_cycles = 9000;
+        run_cycles = 10000;
+        watchdog_cycles = 10000;
         axi_pct = 0;
         exe_delay_max = 3;
         wrong_exe_pct = 100;
@@ -1747,7 +2326,7 @@ module bpu_tb;
         exe_delay_max = 1 + rnd(10);
         commit_stall_pct = rnd(30);
         wrong_flush_pct = rnd(30);
-        stale_pct = rnd(60);
+        restart_wait_pct = rnd(60);
         retire_flush_pct = rnd(2);
         axi_pct = 5;
         make_region(43'({$urandom, $urandom}), 32 + rnd(128), 40 + rnd(50), rnd(60), rnd(30), rnd(40), rnd(40));
@@ -1768,39 +2347,59 @@ module bpu_tb;
     t = cyc;
     case (test)
       "workload": begin
-        // second half: a steady region, entered by a flush at the last committed ID
-        if (t == 1600) begin
-          make_steady_region(43'h9_0000, 40);
-          force_retire_flush = 1;
-          retire_flush_pc = region_addr(0, 0);
-          bubble_pct = 0;
-          stale_pct = 0;
-          commit_stall_pct = 0;
-          exe_delay_max = 3;
-          wrong_flush_pct = 0;
-          axi_pct = 1;
-          phase2_cycle = t;
-        end
-        if (phase2_cycle > 0 && window_start == 0 && d_commit_ready === 1'b1 &&
-            ((t - last_flush_cycle >= 300 && t - phase2_cycle >= 300) || t - phase2_cycle >= 1400)) begin
-          window_start = t;
-          window_end = t + 1000;
-          window_accepted = 0;
-          window_predictions = 0;
-          window_flushes = 0;
-          window_requests = 0;
-        end
-        if (window_start > 0 && t >= window_start && t < window_end && flush_valid) window_flushes++;
-        if (window_start > 0 && t >= window_start + 5 && t < window_end + 5 && d_pred_valid === 1'b1) window_predictions++;
-        if (window_start > 0 && t == window_end + 6) begin
-          window_done = 1;
-          $display("FIGURE lookup_rate_pct %0d", (window_accepted * 100) / (window_end - window_start));
-          $display("workload window: %0d cycles, %0d requests, %0d lookups accepted, %0d predictions, %0d flushes",
-                   window_end - window_start, window_requests, window_accepted, window_predictions, window_flushes);
-          if (window_accepted != window_end - window_start) fail("lookup rate below one a cycle in the workload window");
-          if (window_predictions != window_accepted) fail("predictions differ from accepted lookups in the workload window");
-          run_cycles = t + 20;
-        end
+        // One wrong-path program per seed, with a core reset between seeds. Retirement keeps up with one
+        // beat a cycle, so only the flushes can cost lookups. Every cycle from the end of the initialisation
+        // pass counts.
+        case (workload_state)
+          0: if (d_commit_ready === 1'b1 && core_quiet) begin
+            workload_state = 1;
+            workload_mark = t;
+            seed_offered = 0;
+            seed_accepted = 0;
+            seed_flush_lookups = 0;
+            seed_dropped = 0;
+            seed_predictions = 0;
+            seed_flushes = 0;
+            seed_most_outstanding = 0;
+          end
+          1: begin
+            if (((port_next - port_oldest) & 63) > seed_most_outstanding)
+              seed_most_outstanding = (port_next - port_oldest) & 63;
+            if (t - workload_mark >= WORKLOAD_CYCLES) begin
+              fetch_on = 0;
+              workload_state = 2;
+              workload_mark = t;
+            end
+          end
+          2: if (t - workload_mark >= 10) begin
+            int rate;
+            rate = (seed_offered > 0) ? (seed_accepted * 100) / seed_offered : 0;
+            if (rate < workload_lowest) workload_lowest = rate;
+            $display("workload seed %0d: %0d of %0d offered lookups accepted (%0d%%), %0d of them in flush cycles",
+                     workload_seed, seed_accepted, seed_offered, rate, seed_flush_lookups);
+            $display("workload seed %0d: %0d flushes, %0d lookups dropped later, %0d predictions, %0d IDs outstanding at most",
+                     workload_seed, seed_flushes, seed_dropped, seed_predictions, seed_most_outstanding);
+            if (seed_accepted != seed_offered) fail($sformatf("seed %0d: lookup rate below one a cycle", workload_seed));
+            if (seed_predictions != seed_accepted - seed_flush_lookups - seed_dropped)
+              fail($sformatf("seed %0d: %0d predictions for %0d lookups that no flush dropped", workload_seed,
+                             seed_predictions, seed_accepted - seed_flush_lookups - seed_dropped));
+            workload_done++;
+            workload_state = 0;
+            if (workload_done < WORKLOAD_SEEDS) begin
+              workload_seed++;
+              void'($urandom(workload_seed));
+              make_region(43'h12_3400, 96, 70, 15, 10, 30, 25);
+              start_pc = region_addr(0, 0);
+              core_reset_left = 6;
+              fetch_on = 1;
+            end else begin
+              window_done = 1;
+              $display("FIGURE lookup_rate_pct %0d", workload_lowest);
+              run_cycles = t + 5;
+            end
+          end
+          default: ;
+        endcase
       end
       "straight": begin
         if (window_start > 0 && t == window_end) begin
@@ -1855,12 +2454,23 @@ module bpu_tb;
           end else if (stall_count > 60) stall_phase = 0;
         end
       end
+      "flush_race": begin
+        if (t == 2400) begin
+          directed_on = 1;
+          script_go(0);
+        end
+      end
       "loop": begin
         // commits pause now and then, so that loop branches are fetched again while their resolutions are
         // still in the shadow structures
         commit_hold = (t % 400) >= 250 && (t % 400) < 330;
       end
       "shadow_full": begin
+        if (t == 8600) begin
+          directed_on = 1;
+          script_go(0);
+        end
+        if (directed_on) return;
         // Rounds in fresh chain regions. In each held pass the commits wait and the resolutions wait until the
         // pass is fetched. Then they arrive in a chosen order, so that the shadow structures fill with live
         // entries and the older resolutions replace the youngest ones. The lookups that follow look up the
@@ -2105,6 +2715,7 @@ module bpu_tb;
       rst_n = 0;
       core_reset_left--;
     end else begin
+      if (!rst_n) core_release_cycle = cyc;
       rst_n = 1;
     end
     if (axi_reset_left > 0) begin
@@ -2149,8 +2760,12 @@ module bpu_tb;
 
     scenario();
     drive_resets();
-    drive_core();
-    drive_fetch();
+    if (directed_on) begin
+      drive_directed();
+    end else begin
+      drive_core();
+      drive_fetch();
+    end
     drive_axi();
     drive_droop();
     ready_prev = d_commit_ready === 1'b1;
@@ -2163,10 +2778,10 @@ module bpu_tb;
     if (finishing) return;
     finishing = 1;
     if (cyc >= watchdog_cycles) fail("watchdog");
-    if (test == "workload" && !window_done) fail("workload window not completed");
+    if (test == "workload" && !window_done) fail("workload seeds not completed");
     if (test == "init" && init_active) fail("initialisation pass never completed");
-    $display("cycles %0d lookups %0d predictions %0d dropped %0d discarded %0d stale %0d commits %0d branch commits %0d",
-             cyc, n_lookups, n_predictions, n_dropped, n_discarded, n_stale, n_commits, n_branch_commits);
+    $display("cycles %0d lookups %0d predictions %0d dropped %0d discarded %0d probes %0d commits %0d branch commits %0d",
+             cyc, n_lookups, n_predictions, n_dropped, n_discarded, n_probes, n_commits, n_branch_commits);
     $display("discarded IDs freed by a later beat %0d", n_coalesced);
     $display("flushes %0d exes %0d exe with squashing flush %0d, one before %0d, commit with flush %0d, writes %0d",
              n_flushes, n_exes, n_exe_squash_same, n_exe_squash_before, n_commit_flush_same, n_writes);
@@ -2190,8 +2805,7 @@ module bpu_tb;
     watchdog_cycles = 8000;
     next_id = 0;
     fetch_epoch = 0;
-    stale_left = 0;
-    stale_addr = 0;
+    restart_wait = 0;
     dev_pending = 0;
     dev_id = 0;
     have_committed = 0;
@@ -2209,20 +2823,21 @@ module bpu_tb;
     core_reset_left = 0;
     axi_reset_left = 0;
     core_reset_cycle = 0;
+    core_release_cycle = 0;
     axi_reset_cycle = 0;
     core_quiet = 0;
     init_active = 0;
     init_low_seen = 0;
     init_writes = 0;
-    phase2_cycle = 0;
-    last_flush_cycle = 0;
     window_start = 0;
     window_end = 0;
     window_accepted = 0;
-    window_predictions = 0;
-    window_flushes = 0;
-    window_requests = 0;
     window_done = 0;
+    workload_seed = seed;
+    workload_done = 0;
+    workload_state = -1;
+    workload_mark = 0;
+    workload_lowest = 100;
     n_lookups = 0;
     n_predictions = 0;
     n_dropped = 0;
@@ -2238,7 +2853,7 @@ module bpu_tb;
     n_axi_writes = 0;
     n_alerts = 0;
     n_discarded = 0;
-    n_stale = 0;
+    n_probes = 0;
     n_coalesced = 0;
     last_commit_cycle = 0;
     stall_phase = 0;
@@ -2247,6 +2862,10 @@ module bpu_tb;
     exe_last_id = 0;
     force_retire_flush = 0;
     retire_flush_pc = 0;
+    directed_on = 0;
+    script_state = 0;
+    script_mark = 0;
+    direct_checks = 0;
     round_state = 0;
     round_count = 0;
     round_mark = 0;
