@@ -204,6 +204,7 @@ module bpu
 
   // BRANCH IDS AND RECORDS
   id_t next;
+  id_t lookup_id;
   id_t oldest;
   logic flush_stage_valid;
   id_t flush_stage_id;
@@ -232,6 +233,7 @@ module bpu
     .fetch_ready        (fetch_ready),
     .accept             (accept),
     .next               (next),
+    .lookup_id          (lookup_id),
     .oldest             (oldest),
     .outstanding        (outstanding),
     .flush_valid        (flush_valid),
@@ -280,7 +282,7 @@ module bpu
     .accept          (accept),
     .fetch_address   (fetch_addr[47:2]),
     .fetch_redirect  (fetch_redirect),
-    .lookup_id       (next),
+    .lookup_id       (lookup_id),
     .history         (history),
     .read_valid      (read_valid),
     .tage_address    (tage_address),

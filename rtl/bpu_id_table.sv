@@ -13,6 +13,7 @@ module bpu_id_table
   output logic                          fetch_ready,
   output logic                          accept,
   output id_t                           next,
+  output id_t                           lookup_id,
   output id_t                           oldest,
   output logic [5:0]                    outstanding,
 
@@ -66,6 +67,8 @@ module bpu_id_table
   id_t next_base;
   id_t oldest_next;
   id_t span_next;
+  id_t span_flush;
+  logic flush_now;
   logic room;
 
   logic ready_register;
@@ -77,9 +80,16 @@ module bpu_id_table
   assign oldest_next = commit_stage_valid ? commit_stage_id + 6'd1 : oldest;
   assign outstanding = next - oldest;
 
+  // The lookup accepted in the cycle after a flush takes the first ID after the flushed one
+  assign lookup_id = next_base;
+
   // At most 63 IDs outstanding; the accept term comes late from the port, so it picks between two compares.
+  // A flush at the port frees every ID after its own and drops the lookup accepted with it, so the count
+  // that it leaves decides the next cycle's ready.
+  assign flush_now = flush_valid && active;
   assign span_next = next_base - oldest_next;
-  assign room = accept ? (span_next != 6'd62) : (span_next != 6'd63);
+  assign span_flush = flush_id + 6'd1 - oldest_next;
+  assign room = flush_now ? (span_flush != 6'd63) : accept ? (span_next != 6'd62) : (span_next != 6'd63);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -89,7 +99,7 @@ module bpu_id_table
     end else begin
       next <= next_base + {5'd0, accept};
       oldest <= oldest_next;
-      ready_register <= active_next && !(flush_valid && active) && room;
+      ready_register <= active_next && room;
     end
   end
 
