@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/bench.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
@@ -60,14 +61,16 @@ $(READBACK_DIR)/liberty_%.record: $(addprefix $(HANDOFF_DIR)/,bpu_%.lib droop_se
 views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
   $(foreach corner,$(VIEW_CORNERS),timing_$(corner).record liberty_$(corner).record))
 
-# The whole sign-off, from a clean build to GDS: the sign-off command, then
-# the project's own checks of the targets it does not measure. Every step
-# runs, and the target fails if any of them failed.
+# The whole sign-off, from a clean build to GDS: the sign-off command with the
+# release bars, then the project's own checks of what it does not measure, and
+# the hand-off views read back. Every step runs, and the target fails if any
+# of them failed.
+SIGNOFF_ARGS ?= --release
 signoff: clean
 	$(MAKE) final
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for step in targets xcheck "scan-sim SCAN_STAGE=final"; do \
+	for step in targets xcheck "scan-sim SCAN_STAGE=final" bench-assert "layout-views views-readback"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -87,7 +90,7 @@ bench:
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; passed=0; count=0; \
-	for step in bench xcheck synth place equiv-place early layout-check scan-sim; do \
+	for step in bench bench-assert xcheck synth place equiv-place early layout-check scan-sim; do \
 	  echo "== $$step"; \
 	  count=$$((count + 1)); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
@@ -97,4 +100,5 @@ ci:
 	echo "CI PASS"
 
 clean:
-	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff
+	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
+	  build/bench_assert
