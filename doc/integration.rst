@@ -12,36 +12,47 @@ elaeagnus-bpu interface document.
 Outline and pins
 ----------------
 
-The block is a rectangle of 198.72 x 124.47 um, with the core (194.4 x
-120.15 um) 2.16 um inside each edge (``layout_r13_final``). The floorplan sizes
-it from the synthesized netlist at 54% utilization and 1.6 to 1, so a changed
-netlist can change the outline.
+The block is a rectangle of 198.828 x 124.470 um (24,748 um2, 1.597 to 1),
+with the core (194.508 x 120.150 um) 2.16 um inside each edge. The outline was
+frozen with the RTL and no longer follows the netlist. Figures in this note
+come from the release run (``release_1_0``) and the read-back of its hand-off
+views, unless another run is named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 55 35
+   :widths: 10 50 10 10 20
 
    * - edge
      - ports
+     - layer
+     - pins
      - faces
    * - north
      - ``fetch_*``, ``pred_*``, and ``clk`` and ``rst_n`` within 6 um of the
        centre
+     - M5
+     - 176
      - fetch (adjacent)
    * - south
      - ``exe_*``, ``commit_*``, ``flush_*``
+     - M5
+     - 283
      - execute and retire
    * - west
-     - ``s_axi_*``, ``droop_alert``, ``axi_rst_n``
+     - ``s_axi_*``, ``droop_alert``, ``axi_rst_n``, 0.704 um apart;
+       ``droop_alert`` at y = 60.176 um, beside the sensor
+     - M6
+     - 115
      - control bus, clock stretcher
    * - east
      - ``scan_*``
+     - M6
+     - 34
      - test
 
-* Signal pins on the west and east edges are on M6, those on the north and
-  south edges on M5.
-* The block uses M2 to M7 for signals and M8 and M9 for its supply mesh, so
-  nothing may be routed across it.
+* The block uses M2 to M7 for signals and M8 and M9 for its supply mesh. The
+  LEF abstract blocks M1 to M8 over the whole block and M9 everywhere except
+  over the supply pins, so nothing may be routed across it.
 * The 17 SRAMs are ``fakeregfile_128x64`` abstracts and the sensor is the power
   team's macro. The block's GDS holds their outlines only, and the chip merge
   must supply their layouts.
@@ -57,11 +68,26 @@ Clocks
   built to the same 350 ps, and the paths between them are budgeted as
   balanced, so the chip tree must deliver ``clk`` to our pin at the same time
   as to theirs.
-* As built, the mean clock arrival at SS is 252 ps on ``clk`` and 258 ps on
-  ``axi_clk``, with 36 ps of skew (``signoff_r1_first_whole``). The latest
-  flop is reached by 272.4 ps, the AXI-domain flops by 262.0 ps, the SRAM pins
-  by 210.7 ps and the sensor by 247.9 ps (``layout_r13_final``). The SRAM
-  figure rests on the SRAM's typical-only view and is an estimate.
+* As built, the latest flop is reached by 278.4 ps at SS, the AXI-domain
+  flops by 251.6 ps, the SRAM pins by 210.7 ps and the sensor by 252.3 ps,
+  with 50.5 ps of skew on ``clk`` (the SRAMs' assumed 50 ps inside included)
+  and 2.1 ps on ``axi_clk``. The SRAM figure rests on the SRAM's typical-only
+  view and is an estimate.
+* At the port registers, which the neighbours balance against, the mean clock
+  arrival and the skew around it are:
+
+  ======  ==============  ==============  ==============  ==============
+  corner  ``clk`` mean    ``clk`` skew    ``axi_clk``     ``axi_clk``
+                                          mean            skew
+  ======  ==============  ==============  ==============  ==============
+  SS      247.8 ps        21.8 ps         246.7 ps        1.4 ps
+  TT      177.8 ps        21.2 ps         178.1 ps        1.5 ps
+  FF      139.6 ps        21.5 ps         140.5 ps        1.5 ps
+  ======  ==============  ==============  ==============  ==============
+
+  The Liberty models carry the same tree: at 20 ps of input slew on ``clk``
+  their registers are clocked 148.9 to 255.5 ps after the pin at SS, 114.5 to
+  187.8 ps at TT and 94.5 to 154.0 ps at FF.
 * ``axi_clk`` is made inside the block by dividing ``clk`` by two with a clock
   gate. Its edges are the ``clk`` edges that end a cycle with ``s_axi_phase``
   at 1. The AXI master must run on ``clk`` and act only at those edges, for
@@ -134,9 +160,8 @@ Retire and execute obligations
 * Send at most one execute resolution for each branch, only for IDs that are
   outstanding. After a flush, send none for an ID after ``flush_id`` later
   than the next cycle, and none at all for a branch of ``flush_id`` above
-  ``flush_slot``.
-  The block cannot tell such a late resolution from one for the lookup that
-  reused the ID.
+  ``flush_slot``. The block cannot tell such a late resolution from one for
+  the lookup that reused the ID, or from a branch below ``flush_slot``.
 
 
 Sensor
@@ -148,9 +173,14 @@ Sensor
   standard cell is connected to it. The chip grid must bring ``VDD_SNS`` to
   those pins from a source shared with no standard cell.
 * ``droop_alert`` is the sensor's alert through one buffer, with no register,
-  and reaches the port within 120 ps of the sensor pin (41.7 ps in
-  ``layout_r13_final``). It is meant for the core's clock stretcher, which
-  takes it without a clock, so it has no hold requirement.
+  and reaches the port within 120 ps of the sensor pin (38.2 ps at SS,
+  measured on the routed block). It is meant for the core's clock stretcher,
+  which takes it without a clock, so it has no hold requirement. The Liberty
+  models bound it at 115.5 ps (SS), 81.1 ps (TT) and 62.4 ps (FF).
+* Keep-outs around the sensor: M1 to M4 are blocked over it, and no cell
+  stands within 2 um of it (the nearest at 2.004 um). It stands 3.85 um from
+  the tagged-table compare logic that it tracks. Inside the block the chip
+  may route nothing anyway.
 * The trim comes from the ``TRIM`` register (0x80 after an AXI reset). The
   block counts alert edges in ``ALERTS`` and keeps a sticky ``STATUS``
   bit for software.
@@ -162,19 +192,23 @@ Power
 * Supplies ``VDD``, ``VSS`` and ``VDD_SNS`` are pins on M9. The VDD and VSS
   straps are 1.6 um wide on an 8 um pitch across the whole block, and the chip
   grid should meet them along their length.
-* Static IR drop inside the block is at most 2% on each rail, measured from
-  those pins, which is 14.0 mV at the typical 0.70 V. The chip grid's own drop
-  comes on top, so its share must be planned separately.
-* At 0.70 V the block draws about 70 mA on VDD (an estimate, of which 48.6 mA
-  are the 17 SRAMs at 2.0 mW each) and 0.571 mA on ``VDD_SNS`` (0.4 mW). The
-  static drop inside the block has not been measured by sign-off yet.
+* Static IR drop inside the block, from those pins with ideal supplies and
+  2.0 mW for each SRAM and 0.4 mW for the sensor, is 0.50% on VDD (3.5 mV),
+  0.90% on VSS (6.3 mV) and 0.16% on ``VDD_SNS`` (1.1 mV), against the 2%
+  that the specification gives each rail. The chip grid's own drop comes on
+  top, so the chip's budget must leave the block its 0.9%.
+* Sign-off estimates 124.2 mW at TT over the workload run, about 177 mA on
+  VDD at 0.70 V, of which the 17 SRAMs take 34 mW. ``VDD_SNS`` carries the
+  sensor's 0.4 mW (0.571 mA). Both rest on the assumed SRAM and sensor power
+  and are estimates.
 
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed block and writes them
-to ``build/handoff/``:
+``make views`` builds the views from the final routed block, writes them to
+``build/handoff/`` and reads each one back once (records in
+``build/handoff/readback/``):
 
 =================  ===========================================================
 view               contents
@@ -185,11 +219,22 @@ Liberty            timing models at SS, TT and FF, one corner a session
 netlist            final Verilog netlist with the scan chains
 SPEF               parasitics extracted from the routed block, one a corner
 SDC                the block's constraints in ``func`` and ``shift``
+sensor             the sensor's own LEF and Liberty (SS, TT, FF), beside them
 =================  ===========================================================
 
-The timing views rest on the SRAM's typical-only model, so their figures are
-estimates until a characterised SRAM view replaces it. The Liberty views are
-written from the functional constraints without their driving cells, so the
-chip's own clock buffer is not counted twice. ASAP7 has one set of extraction
-rules, so the three SPEF files are alike. The sensor's own LEF and Liberty
-views are in ``views/``.
+The read-back of the release run found every signal pin on its planned edge
+and layer, the supply pins on M9 only (VDD 27, VSS 28, ``VDD_SNS`` 2, all
+1.6 um wide), every component of the routed DEF in the GDS, and every used
+port with its arcs. Input constraints and output delays of the models sit
+inside the port budgets of the interface document at every corner; the
+tightest are commit and flush setup at SS (14.3 ps to spare) and AXI input
+hold at FF. The netlist and each SPEF were read by the timer together, with
+224 unannotated drivers that have no load.
+
+The corners are SS (0.63 V, 100 C), TT and FF with the kit's libraries at
+each. The SRAM has a typical view only, which serves every corner with 10%
+derating each way, so paths through the SRAMs are estimates. No port arc of
+the models passes through an SRAM. The Liberty views are written from the
+functional constraints without their driving cells, so the chip's own clock
+buffer is not counted twice. ASAP7 has one set of extraction rules, so the
+three SPEF files are alike.

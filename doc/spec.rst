@@ -604,23 +604,25 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core area is the area of every instance over 54% starting utilization,
-taken from the scan-swapped netlist at the floorplan. The die is 1.6 times as
-wide as it is tall and the core sits 2.16 um (eight rows) inside it. The core
-height is rounded to whole rows (0.27 um) and its width to whole sites
-(0.054 um), which leaves the outline at 1.597 to 1. The figures are those of
-the 45,110-cell netlist in ``layout_r13_final``.
+The outline was frozen with the RTL. At the freeze the core area was the area
+of every instance over 54% starting utilization, taken from the scan-swapped
+netlist at the floorplan. The die is 1.6 times as wide as it is tall and the
+core sits 2.16 um (eight rows) inside it. The core height was rounded to whole
+rows (0.27 um) and its width to whole sites (0.054 um), which leaves the
+outline at 1.597 to 1. Since then the floorplan keeps that core, and a new
+netlist changes the starting utilization instead (53.96% for the netlist of
+``release_1_0``, whose instances take 12,611.4 um2).
 
 ====================================================  ==================
-quantity                                              value
+quantity, frozen netlist (45,092 cells)               value
 ====================================================  ==================
-standard cells after the scan swap                    7,718.4 um2
-SRAMs, 17 x 280.9 um2 (8.36 x 33.6 um)                4,775.2 um2
-sensor, 12 x 10 um                                    120.0 um2
-all instances                                         12,613.6 um2
-core area before rounding, 12,613.6 / 0.54            23,358 um2
-core, width by height                                 194.4 x 120.15 um
-die, width by height                                  198.72 x 124.47 um
+all instances after the scan swap                     12,620.3 um2
+of which SRAMs, 17 x 280.9 um2 (8.36 x 33.6 um)       4,775.2 um2
+of which the sensor, 12 x 10 um                       120.0 um2
+core area before rounding, 12,620.3 / 0.54            23,371 um2
+core, width by height                                 194.508 x 120.150 um
+die, width by height                                  198.828 x 124.470 um
+die area, against the goal of at most 24,800 um2      24,748 um2
 ====================================================  ==================
 
 Macros
@@ -811,50 +813,51 @@ SRAM pin arrival are estimates.
      - result
    * - setup and hold clean at SS with 5% OCV
      - sign-off slack, every mode
-     - ``func``: setup +46.6 ps, hold +27.6 ps. ``shift``: hold -69.2 ps on
-       12 ``scan_in`` paths (``signoff_r1_first_whole``)
+     - ``func``: setup +24.8 ps, hold +39.7 ps. ``shift``: hold +39.7 ps
+       (``release_1_0``)
    * - hold clean at FF
      - sign-off slack, fast corner
-     - ``func`` +10.2 ps, ``shift`` -46.7 ps (``signoff_r1_first_whole``)
+     - ``func`` +13.7 ps, ``shift`` +13.7 ps (``release_1_0``)
    * - SLVT at most 25% of cells, LVT unrestricted
      - ``checks/slvt_share.tcl`` on the final layout
-     - 5.4% (``layout_r13_final``)
+     - 12.8% (``release_1_0``)
    * - clock insertion at most 350 ps (420 ps behind the divider), skew at
        most 80 ps
      - ``checks/clock_tree.tcl`` on the routed block, sign-off's clocks check
-     - flops by 272.4 ps, AXI flops by 262.0 ps, SRAM pins by 210.7 ps
-       (estimate), sensor 247.9 ps; skew 35.1 ps on ``clk`` with the SRAMs'
-       assumed 50 ps, 4.9 ps on ``axi_clk`` (``layout_r13_final``). Sign-off:
-       mean arrival 252 ps on ``clk`` and 258 ps on ``axi_clk``, skew 36 ps,
-       clock slew 29 ps (``signoff_r1_first_whole``)
+     - flops by 278.4 ps, AXI flops by 251.6 ps, SRAM pins by 210.7 ps
+       (estimate), sensor 252.3 ps; skew 50.5 ps on ``clk`` with the SRAMs'
+       assumed 50 ps, 2.1 ps on ``axi_clk``. Sign-off: port register skew
+       21.8 ps on ``clk`` and 1.4 ps on ``axi_clk`` at SS, clock slew 23.5 ps
+       (``release_1_0``)
    * - sensor alert to port at most 120 ps
      - ``checks/alert_delay.tcl``, and sign-off slack on the bound
-     - 41.7 ps (``layout_r13_final``), +80.5 ps of slack
-       (``signoff_r1_first_whole``)
+     - 38.2 ps, +87.3 ps of slack (``release_1_0``)
    * - sensor within 25 um of the compare logic, 2 um ring and M1 to M4 kept
        clear
      - ``checks/sensor_keepout.tcl``
-     - pass (``layout_r13_final``)
+     - 3.85 um from the compare logic, nearest cell 2.004 um, no open M1 to
+       M4 area (``release_1_0``)
    * - sensor supply on straps of its own, shared with no cell
      - ``checks/sensor_supply.tcl``
      - pass: 2 ``VDD_SNS`` M9 pins, no other pin on ``VDD_SNS``, no core
-       strap over the sensor (``layout_r13_final``)
+       strap over the sensor (``release_1_0``)
    * - static IR drop at most 2% on each rail, the sensor's included
      - sign-off ir
-     - not measured yet: sign-off could not read the routed netlist
-       (``signoff_r1_first_whole``)
+     - VDD 0.50%, VSS 0.90%, ``VDD_SNS`` 0.16% (``release_1_0``)
    * - 54% utilization at the floorplan, outline 1.6 to 1
-     - ``checks/utilization.tcl``
-     - 54.0%, 1.597 to 1 (``layout_r3_real_netlist``)
+     - ``checks/utilization.tcl``, sign-off's die area goal
+     - 53.96% in the outline frozen with the RTL, 1.597 to 1, die
+       24,748 um2 against the goal of at most 24,800 (``release_1_0``)
    * - one lookup and one prediction a cycle
-     - the workload's ``lookup_rate_pct``
-     - 100 (``signoff_r1_first_whole``)
+     - the workload's ``lookup_rate_pct``, the lowest of seeds 1 to 4
+     - 100 at every seed, flushes included (``release_1_0``)
    * - prediction at most 5 cycles after the address, flush squashes younger
        shadow state in the next cycle, no main-table write from an
        uncommitted branch
      - the testbench, against the reference model in every cycle, with every
        macro write and read checked
-     - all 12 runs pass (``signoff_r1_first_whole``)
+     - all 12 runs pass, in sign-off's build and in the build with the RTL's
+       assertions (``release_1_0``)
 
 
 Size
@@ -862,8 +865,8 @@ Size
 
 ``SHADOW_DEPTH`` is 40, the top of the accepted 24 to 40. An entry costs about
 640 cells, most of it in the pairwise age bits and the per-table search.
-Synthesis gives 39,925 cells at 32 entries and 45,080 at 40
-(``synth_shadow_depth``), so even 40 stays under the specified 50,000.
+Synthesis gave 39,925 cells at 32 entries and 45,080 at 40
+(``synth_shadow_depth``).
 
 ==============================================  =========
 flops at 40 entries                             count
@@ -875,9 +878,13 @@ the rest (pipeline, execute, commit, AXI)       2,232
 all, as synthesized                             11,164
 ==============================================  =========
 
-Placement, the clock tree, the scan enable tree and hold repair bring the
-block to 60,987 cells and 9,117 um2 of cell area, about 60% of the core
-(``layout_r13_final``).
+The specification planned about 50,000 standard cells. The design gives
+44,686 synthesized cells and 53,467 placed ones (fill and taps aside), with
+8,569 um2 of cell area (``release_1_0``). The placed count adds the clock
+tree, the scan enable tree, about 1,570 hold buffers and the repair of the
+layout. We plan the block at 45,000 synthesized and 53,500 placed cells. The
+function sets the count, through the 64 per-ID records and the 40-entry shadow
+buffer, and nothing is added or left out to meet a number.
 
 
 RTL freeze
