@@ -42,7 +42,39 @@ it should. The lines below are what each printed.
    * - ``flow/check_floorplan.tcl``
      - the floorplan database, before pins, chains and compare logic exist
      - 608 pins unplaced, 0 of 16 chains, FAIL
+   * - ``checks/handoff_lef.tcl``
+     - the abstract with ``fetch_valid`` moved to the south edge; an abstract
+       with full M9 blockage
+     - ``miss: pin fetch_valid is on M5 at edge 'south', planned on M5 at
+       north``; ``miss: the M9 blockage does not leave exactly the supply
+       pins open``, exit 1
+   * - ``checks/handoff_liberty.py``
+     - the SS model without ``fetch_valid``'s setup arc; ``commit_valid``'s
+       setup raised by 300 ps
+     - ``miss: input fetch_valid has no setup_rising arc``; ``miss: commit
+       and flush inputs need 203.7 ps more than the budget leaves``, exit 1
+   * - ``checks/handoff_gds.py``
+     - the GDS without one NAND2 instance and without the top cell's M9
+       shapes
+     - ``miss: NAND2x1_ASAP7_75t_L: 43 in the GDS, 44 in the DEF``; ``miss:
+       DEF layer M9 (90/0) has no shapes in the GDS``, exit 1
+   * - ``checks/handoff_timing.tcl``
+     - the SS SPEF without one net; a SPEF path to a missing file
+     - ``miss: no parasitics on the net of
+       u_lookup_select.pred_id[0]$_DFF_P_/QN (2 loads)``; an error, exit 1
+   * - ``make bench-assert``
+     - a copy of the RTL with the ID table's assertion inverted; a copy whose
+       ready ignores the 63-ID cap
+     - 12 of 12 runs fail on the assertion alone (their own last line is
+       ``BENCH PASS``); 4 runs fail, ``id_stall`` on both the ready compare and
+       the assertion, exit 2
 
 The clock tree check also failed on a real layout before it passed: the
 routed DEF of 05:51 had 82.3 ps of skew against 80. A missing SPEF, and an
 unrouted DEF with no SPEF, make the timing checks exit 1.
+
+The first version of the GDS read-back looked for M9 anywhere under the top
+cell and passed a GDS without its M9 wires, since the via cells hold M9 too.
+It now looks for each routing layer in the top cell's own shapes. Sign-off's
+own bench build was also seen to run the RTL's assertions: on a copy with the
+ID table's assertion inverted, ``signoff run --only bench`` passed 0 of 12.
