@@ -29,3 +29,4 @@ layout_r19_shift_hold,45092,final (GDS),+83.5,0,+30.2,+13.0,1,0,23370,53411,58,l
 layout_r20_flush_bypass,44686,final (GDS),+53.9 (stage),0,+36.7 (stage),,,0,23356,53216,,throughput_flush_bubble.rst
 layout_r21_frozen_outline,44686,final (GDS),+10.9 (stage),0,+40.4 (stage),,2,0,23370,53467,53.96,throughput_flush_bubble.rst
 signoff_r4_record,44686,sign-off (layout r21 rebuilt),+24.8,0,+39.7,+13.7,2,0,23370,53467,53.96,signoff_r4_record.rst
+release_1_0,44686,clean rebuild and sign-off --release,+24.8,0,+39.7,+13.7,2,0,23370,53467,53.96,release_1_0.rst

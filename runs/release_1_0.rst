@@ -1,0 +1,105 @@
+Release 1.0
+===========
+
+``make signoff`` ran on a clean clone of commit da2bf12, with an empty build
+folder: synthesis, the layout to GDS, ``signoff run signoff/bpu.toml
+--release``, then every own step of the project. The command ended::
+
+  SIGNOFF PASS bpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and the make target ended ``SIGNOFF STEPS PASSED``. The clone stood in a
+folder without the locked limits beside it, so ``lock`` had nothing to
+compare there. In the checkout that has them, ``signoff lock`` printed
+``LOCK PASS`` and the run of ``signoff_r4_record`` passed ``lock``. Every
+figure of the run equals the one recorded by ``signoff_r4_record``, and the
+``record`` check passed all 17 of its items.
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - criterion
+     - line of the release run
+   * - 1. sign-off passes on a clean rebuild to GDS
+     - ``SIGNOFF PASS bpu: 28 passed; not applicable: lock, frozen, antenna,
+       rebuilt, levels, faults``, with ``--release``
+   * - 2. no main-table write from any uncommitted branch
+     - ``run/test=workload: BENCH PASS``, after ``flushes 222 exes 736 ...
+       writes 9353``. The bench fails any macro write, outside the
+       initialisation pass, that is not the write set of a committed branch
+       beat two cycles earlier, and matches every write against the model.
+   * - 2. one prediction per cycle sustained
+     - ``workload seed 1: 1124 of 1124 offered lookups accepted (100%)``,
+       seed 2 1122 of 1122, seed 3 1104 of 1104, seed 4 1125 of 1125, with
+       66, 47, 58 and 48 flushes; ``FIGURE lookup_rate_pct 100``; goal
+       ``bench_lookup_rate_pct: 100 (at least 100)``
+   * - 3. sensor alert delay at most 120 ps
+     - ``FIGURE alert_delay_ps 38.2`` (``checks/alert_delay``), and
+       ``output_setup/func/SS: 0.087329 ns``, ``u_droop_sensor/alert to
+       droop_alert``
+   * - 3. keep-outs: M1 to M4 blocked, no cell within 2 um, within 25 um of
+       the tagged-table read path
+     - ``FIGURE sensor_open_area_um2 0.0000``, ``FIGURE
+       sensor_nearest_cell_um 2.004``, ``FIGURE sensor_ring_cells 0``,
+       ``FIGURE sensor_compare_distance_um 3.85`` (``checks/sensor_keepout``)
+   * - 3. IR drop of the sensor's own supply
+     - ``drop/VDD_SNS: 0.15871 % (at most 2), 1.11 mV at u_droop_sensor``;
+       ``FIGURE vdd_sns_other_pins 0``, ``FIGURE vdd_sns_m9_pins 2``
+       (``checks/sensor_supply``)
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - line of the release run
+   * - setup at SS with 5% OCV
+     - ``setup/func/SS: 0.024781 ns (at least 0), flush_valid to
+       u_lookup_select.history[60]$_DFFE_PP_/D``
+   * - hold at SS and FF, both modes
+     - ``hold/func/SS: 0.039728 ns``, ``hold/func/FF: 0.013723 ns``,
+       ``hold/shift/SS: 0.039728 ns``, ``hold/shift/FF: 0.013723 ns``
+   * - SLVT at most 25%
+     - ``FIGURE slvt_share_pct 12.83``
+   * - clock insertion and skew
+     - ``FIGURE clk_insertion_max_ps 278.4``, ``FIGURE
+       axi_flop_insertion_max_ps 251.6``, ``FIGURE sram_insertion_max_ps
+       210.7`` (estimate), ``FIGURE clk_skew_ps 50.5``, ``FIGURE
+       axi_clk_skew_ps 2.1``
+   * - static IR drop at most 2% on each rail
+     - ``drop/VDD: 0.50114 %``, ``drop/VSS: 0.89943 %``, ``drop/VDD_SNS:
+       0.15871 %``
+   * - outline and utilization
+     - ``die_area_um2: 24748 (at most 24800)``, ``FIGURE
+       floorplan_utilization_pct 53.96``, ``FIGURE outline_aspect 1.5974``
+   * - four-state check
+     - ``XCHECK PASS`` (400 cycles, no control output unknown after reset)
+   * - scan shift simulation of the routed netlist
+     - ``CHAINS flops 11164 on chains 11164 chains 16 lengths 697 to 698
+       lockup latches 1``, 16 chains with 0 mismatches, ``BENCH PASS``
+   * - bench with the RTL's assertions
+     - ``bench-assert: 12 passed, 0 failed``
+   * - hand-off views and their read-back
+     - ``PASS`` for the LEF abstract, the GDS against the DEF, the timer with
+       each corner's SPEF and each corner's Liberty model
+   * - coverage and mutants
+     - ``lines: 100 %``, ``branches: 100 %``, ``all: 100 %, 30 of 30
+       caught``, ``control: 100 %, 20 of 20 caught``
+
+What the run did not cover
+--------------------------
+
+- The DRC deck ran its 258 rules on 52 of the die's 260 windows, drawn at
+  random (``the deck ran on 52 of the die's 260 windows; --seed draws
+  others``).
+- Paths through the SRAMs are timed on their typical-only view and are
+  estimates, as are the SRAM pin arrival and the power figure.
+- The fetch and retire obligations of the interface (a flush seen in its
+  own cycle, no late resolution above ``flush_slot``) are kept by the bench
+  and cannot be checked at the block's ports.
