@@ -92,6 +92,36 @@ Targets
      - ``lines: 100 %``, ``branches: 100 %``, ``all: 100 %, 30 of 30
        caught``, ``control: 100 %, 20 of 20 caught``
 
+Hand-off views read back
+------------------------
+
+``make signoff`` built the views from the routed database of the run into
+``build/handoff/`` and read each one back once. From the records::
+
+  outline: 198.828 x 124.470 um (1.597 to 1), class BLOCK; routed DEF 198.828 x 124.470 um
+  signal pins: 608 of 608 in the DEF, north 176, south 283, west 115, east 34
+  VDD: POWER, 27 shapes on M9, 1.6 um wide, 0 over the sensor
+  VSS: GROUND, 28 shapes on M9, 1.6 um wide, 1 over the sensor
+  VDD_SNS: POWER, 2 shapes on M9, 1.6 um wide, 2 over the sensor
+  blocked over the whole die: M1 M2 M3 M4 M5 M6 M7 M8
+  M9: 62.3% blocked, 0.000 um2 of blockage over supply pins, 0.000 um2 neither
+  cells: 127680 placed of 127680 in the DEF, 31 other cells (vias) in the top
+  empty cells (outlines to be merged): droop_sensor fakeregfile_128x64
+  DEF layers in the GDS: M1 to M9 and V1 to V8, each with shapes in the top cell
+  netlist: 127680 instances, 608 ports, 55897 nets
+  unannotated drivers: 224 without a load, 0 with loads
+  worst setup path at ss: flush_valid to u_lookup_select.history[60]$_DFFE_PP_/D, slack 18.8 ps
+  port arcs that rest on the SRAM view (estimates): 0
+  ss: commit and flush input 179, setup 230.9 ps, hold 141.2 ps, margin 14.3 ps, hold margin 97.8 ps
+  ss: droop_alert ... leaves at most 115.5 ps from the sensor pin
+  ff: AXI4-Lite input 71, hold margin 47.9 ps
+
+Each read-back checks every port of every interface against its budget at
+SS, TT and FF, and each printed ``PASS``. The timer's worst setup at SS on
+the views (18.8 ps) is 6 ps below sign-off's on the same netlist, since
+sign-off extracts its own parasitics and the hand-off SPEF comes from the
+flow's extraction.
+
 What the run did not cover
 --------------------------
 
