@@ -274,10 +274,12 @@ high-severity fault.
      - At 40 shadow buffer entries the routed block holds about 61,000
        cells, over the specification's "about 50,000".
      - low
-     - Listed, and left. The plan sets the depth by the synthesized count,
-       where 40 entries give 45,080 cells; the rest is clock, scan-enable and
-       hold buffers of the layout, which the layout work is reducing.
-     - ``runs/synth_shadow_depth.rst``, the layout runs
+     - The plan sets the depth by the synthesized count, where 40 entries
+       give 45,080 cells; the rest is clock, scan-enable and hold buffers of
+       the layout. Layout work brought the routed block to 53,467 cells, and
+       the plan now sets the size at 45,000 synthesized and 53,500 placed
+       cells (design plan, Size).
+     - ``runs/synth_shadow_depth.rst``, ``runs/release_1_0.rst``
 
 Review of the flush change
 --------------------------
