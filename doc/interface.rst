@@ -371,10 +371,11 @@ A lookup transfers at an edge where ``fetch_valid`` and ``fetch_ready`` are
 both high. ``fetch_ready`` is registered and does not look at ``fetch_valid``.
 Fetch may change or withdraw a request that has not transferred.
 
-``fetch_ready`` is high in cycle k exactly when both of these hold:
+``fetch_ready`` is high in cycle k exactly when all of these hold:
 
 * the core is out of reset and the initialisation pass is done
-* fewer than 63 IDs are outstanding in cycle k.
+* fewer than 63 IDs are outstanding in cycle k
+* no predictor barrier is past its request cycle (Predictor barrier).
 
 Outstanding IDs are those from the oldest unretired ID up to the last one
 handed out, ``(next - oldest) mod 64``. The count for cycle k includes the
@@ -386,7 +387,7 @@ lookup accepted at that same edge does not count. At most 63
 may be outstanding. A flush therefore never lowers ``fetch_ready``.
 
 The lookup accepted at the edge ending cycle n takes ID ``next``, and ``next``
-steps by one modulo 64. ``next`` is 0 after a core reset and ``flush_id + 1``
+steps by one modulo 64. ``next`` is 0 after a core reset or a predictor barrier and ``flush_id + 1``
 after a flush. A lookup accepted in the cycle after ``flush_valid`` already
 takes ``flush_id + 1``, and ``next`` then continues from ``flush_id + 2``. Its prediction is at the
 ports in cycle n+5 with ``pred_valid`` high and ``pred_id`` equal to that ID,
@@ -424,7 +425,8 @@ Execute
 An execute resolution is one cycle of ``exe_valid``. There is no ready. At
 most one resolution arrives a cycle, in any order of IDs, for a branch of an
 ID whose prediction was delivered and that is neither committed nor squashed.
-Resolutions are ignored while the core is in reset or initialising.
+Resolutions are ignored while the core is in reset or initialising, and in
+the clear cycle of a predictor barrier.
 
 A resolution changes nothing at the ports directly. It may fill the shadow BTB
 or write the shadow buffer (design plan, Speculative state), which lookups
@@ -443,9 +445,9 @@ Commit
 ------
 
 A beat transfers at an edge where ``commit_valid`` and ``commit_ready`` are
-both high. ``commit_ready`` is registered and high whenever the core is out of
-reset and the initialisation pass is done, so commit sees no other
-back-pressure.
+both high. ``commit_ready`` is high whenever the core is out of reset, the
+initialisation pass is done and no predictor barrier is in its clear cycle,
+so commit sees no other back-pressure.
 
 Retire sends one beat for every retired ID, in program order, whether or not
 its block holds a branch. ``commit_meta`` is the ``pred_meta`` of that ID,
@@ -465,9 +467,11 @@ Flush
 -----
 
 A flush is one cycle of ``flush_valid``. There is no ready. It is ignored while
-the core is in reset or initialising. ``flush_id`` must name an outstanding ID
+the core is in reset or initialising, and in the clear cycle of a predictor
+barrier. ``flush_id`` must name an outstanding ID
 whose prediction has already left the block, or the most recently committed
-one (63 after a core reset, before the first commit), and ``flush_slot`` and
+one (63 after a core reset or a predictor barrier, before the first commit
+after it), and ``flush_slot`` and
 ``flush_taken`` give
 the slot and resolved direction of the branch that mispredicted.
 
@@ -553,12 +557,14 @@ Registers
      - CTRL
      - RW
      - 0x0000_0003
-     - [0] predict_en, [1] shadow_en (byte lane 0)
+     - [0] predict_en, [1] shadow_en, [2] barrier (release 1.1: write 1 to
+       request a predictor barrier, reads 0), all in byte lane 0
    * - 0x008
      - STATUS
      - RO, [31] W1C
      - 0x0000_0002 in core reset
-     - [0] init_busy, [1] core_reset, [13:8] outstanding IDs, [21:16] shadow
+     - [0] init_busy, [1] core_reset, [2] barrier_busy (release 1.1),
+       [13:8] outstanding IDs, [21:16] shadow
        buffer entries in use, [28:24] shadow BTB entries in use, [31]
        alert_seen (set by the alert, cleared by writing 1 in byte lane 3)
    * - 0x00C
@@ -585,7 +591,9 @@ Registers
      - FLUSHES
      - RO
      - 0
-     - accepted flushes
+     - flushes at the port outside a core reset and the initialisation pass
+       (a flush in the clear cycle of a predictor barrier is counted,
+       although it has no effect)
    * - 0x020
      - ALERTS
      - RO
@@ -604,6 +612,115 @@ the edge at which the write takes effect, and on every resolution whose e+1
 cycle follows it. The sensor compares against a new ``TRIM`` from
 the next ``clk`` edge on.
 
+
+Predictor barrier
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a predictor barrier, by which software clears every piece of
+trained state without a core reset, for instance when the core changes
+security domain. It is requested by a write of 1 to ``CTRL[2]`` with
+``s_axi_wstrb[0]`` set. The same write updates ``predict_en`` and
+``shadow_en`` from its bits [1:0] as any other write of ``CTRL`` does, and a
+write with bit 2 at 0 starts nothing. The barrier is over when
+``STATUS.barrier_busy`` reads 0 again. It adds no port.
+
+When the barrier ends, no prediction depends on anything trained before the
+request. The 17 macros hold zero, and the global history, the checkpoints, the
+per-ID records, the shadow BTB, the shadow buffer, the ID pointers and the
+prediction registers hold their reset values. Every commit beat of an on-path
+ID that was outstanding at the request writes the main tables before they are
+cleared. The counters, ``STATUS.alert_seen``, ``CTRL``, ``TRIM``, the sensor
+and the clock divider are not touched.
+
+Let the write take effect at the ``axi_clk`` edge that ends ``clk`` cycle r.
+The barrier then runs in four phases, counted in ``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - phase
+     - cycles
+     - what happens
+   * - request
+     - r+1
+     - The request is taken. ``fetch_ready`` may still be high, so a lookup
+       can transfer at the edge ending r+1, the last one before the barrier.
+   * - drain
+     - r+2 to d
+     - ``fetch_ready`` is low. Commit beats, flushes and resolutions are
+       accepted as usual, and lookups accepted before r+2 deliver their
+       predictions or are dropped by a flush. Cycle d is the first cycle
+       from r+2 on in which no lookup is in the pipeline (none accepted at
+       the edges ending d-5 to d-1) and no on-path ID is outstanding.
+   * - clear
+     - d+1
+     - ``fetch_ready`` and ``commit_ready`` are low, and a flush or a
+       resolution at the port is ignored. At the edge ending d+1 every
+       ``clk`` register of the predictor takes its reset value, as it does in
+       a core reset.
+   * - refill
+     - d+2 to d+129
+     - The initialisation pass writes zero, with a full mask, to word k of all
+       17 macros at the edge ending d+2+k, for k from 0 to 127.
+       ``STATUS.init_busy`` reads 1 until word 127 is written.
+
+An ID is on-path when its lookup was on the predicted path (``pred_meta``
+bit 60, design plan, On-path test and history). The drain waits for the
+youngest on-path ID, which is the ID of the last prediction delivered with
+bit 60 set or the ``flush_id`` of a later accepted flush, to be freed by a
+commit beat, that is for ``oldest`` to equal that ID plus one. Both are
+registered, so a beat accepted at the edge ending c is seen from c+2 and a
+flush at the port in cycle f from f+1. The IDs still outstanding in cycle d
+belong to lookups that fetch discarded after a prediction that left the
+sequential path. No beat will come for them, and the clear frees them.
+
+``fetch_ready`` and ``commit_ready`` are high again from cycle d+130, so the
+first lookup after the barrier can transfer at the edge ending d+130. It is
+on-path, as the first lookup after a reset is, takes ID 0 and hashes with a
+zero history. ``STATUS.barrier_busy`` reads 1 in cycles r+2 to d+129, so a
+read whose address transfers at or after the edge at which the write takes
+effect sees it set until the barrier is over. With no lookup in the pipeline
+and no on-path ID outstanding in r+2, d is r+2 and the barrier takes 132
+cycles, from the write's edge to the first edge at which a lookup can
+transfer again. A lookup accepted at the edge ending r+1 leaves the pipeline
+after its prediction in r+6, so d is then at least r+7.
+
+The last commit beat of the drain, accepted at the edge ending c, writes the
+macros at the edge ending c+2. Its ID is still outstanding in c+1 and no
+longer from c+2, so d is at least c+2, and its write lands no later than the
+edge ending d, one edge before the clear. ``pred_*`` outputs read 0 after the
+clear until the next prediction.
+
+In the clear cycle ``STATUS`` reads ``barrier_busy`` 1, ``core_reset`` 0,
+``init_busy`` 0 and the outstanding and shadow counts that the drain left. In
+the refill it reads ``barrier_busy`` 1, ``init_busy`` 1 and zero counts.
+``STATUS.core_reset`` follows the core reset alone.
+
+A request meets other events as follows.
+
+* A second request is ignored while ``STATUS.barrier_busy`` would read 1, in
+  any phase. Every table write between the two requests lands before the
+  clear and nothing is trained after it, so the running barrier serves both.
+  Two writes take effect at least 6 ``clk`` cycles apart, so a second request
+  never meets the request cycle of the first.
+* A request whose cycle r+1 falls while the core reset acts is dropped, and is
+  not taken after the reset. The reset clears the same state.
+* A core reset in any phase ends the barrier. From the cycle in which the
+  reset acts, the block behaves exactly as in section Core reset alone, and
+  ``STATUS.barrier_busy`` reads 0 after the reset.
+* An AXI reset in any phase leaves the barrier running to its end. A write
+  that has taken effect starts the barrier even if an AXI reset follows at
+  the next edge, and a write that the AXI reset drops starts nothing.
+  ``CTRL`` returns to its reset value as usual.
+* A request during the initialisation pass that follows a core reset runs as
+  usual: nothing is outstanding, so d is r+2 and the pass starts again from
+  word 0 at the edge ending r+4.
+* Writes of ``predict_en`` and ``shadow_en`` during a barrier act as in
+  section Registers. They are not changed by the barrier.
+* ``LOOKUPS``, ``TAKEN``, ``COMMITS`` and ``ALERTS`` count as usual through
+  the barrier. ``FLUSHES`` counts a flush at the port in the clear cycle,
+  although the clear leaves nothing for it to free.
 
 Resets
 ------
@@ -773,3 +890,18 @@ Where requests meet
    * - Resolutions for different IDs, and commit beats against resolutions of
        other IDs
      - The order is free.
+   * - A lookup offered in cycle r+1 of a barrier
+     - It transfers if ``fetch_ready`` is high, and is the last lookup before
+       the barrier. Its ID counts as outstanding in the drain.
+   * - A flush during the drain of a barrier
+     - It applies as usual. Its ``flush_id`` becomes the youngest on-path ID,
+       so the drain can end in the cycle after the flush when ``flush_id`` was
+       the most recently committed ID, or two cycles after the beat of
+       ``flush_id`` otherwise.
+   * - A resolution during the drain of a barrier
+     - It applies as usual. What it writes is cleared at the end of d+1.
+   * - A flush or a resolution in the clear cycle or the refill of a barrier
+     - Ignored.
+   * - A barrier request and a write of ``predict_en`` or ``shadow_en``
+     - A write of ``CTRL`` with bit 2 set does both. The enables act as
+       written, in every phase of the barrier.

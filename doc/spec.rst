@@ -290,7 +290,8 @@ That is 5,248 record flops and 128 flags. The rest of the metadata comes back
 with the commit beat. A record is written at the end of n+4 through a clock
 gate of its own, and its live bit is set at the same edge. The live bit is
 cleared when a commit or a flush frees the ID. The written bit is cleared only
-by the core reset, and a flush that names an ID with no record since the reset
+by the core reset or the clear of a predictor barrier, and a flush that names
+an ID with no record since then
 restores a zero history, as the reset left it.
 
 Age is measured from the allocation pointer. An ID ``x`` is older than ``y``
@@ -439,7 +440,7 @@ after the restore below. At the edge ending f+1:
   transfers at that edge, and the ready register counts from that value
 * ``H`` becomes the checkpoint of ``flush_id`` shifted by one with
   ``flush_taken`` as the new bit, and the mode becomes WAIT. A checkpoint
-  with no record since the core reset reads as zero, so such a flush gives
+  with no record since the core reset or a barrier's clear reads as zero, so such a flush gives
   ``H = {63'b0, flush_taken}``.
 
 When a second flush reaches the port in f+1, the port flush decides the ready
@@ -463,11 +464,64 @@ transfers in the next cycle is taken as the first one of the new path.
 Initialisation pass
 -------------------
 
-After the core reset ends, the block writes zero with a full mask to words 0
+After the core reset ends, and after the clear of a predictor barrier, the block writes zero with a full mask to words 0
 to 127 of all 17 macros, one word a cycle. ``fetch_ready`` and
 ``commit_ready`` stay low until the pass is done, and flush and execute
 resolutions are ignored. The exact cycles are in the interface document
 (Resets).
+
+
+Predictor barrier (release 1.1)
+-------------------------------
+
+Release 1.1 adds a predictor barrier, requested by software over AXI4-Lite
+(``CTRL[2]``), which clears every piece of trained state without a core
+reset. Its phases and cycle counts are in the interface document (Predictor
+barrier). It is made as an ECO on the routed database of release 1.0, so the
+logic is kept small and the clear reuses the reset that the block already
+has.
+
+* The write of ``CTRL[2]`` sets a request flop on ``axi_clk`` for one
+  ``axi_clk`` cycle, as a write of ``STATUS[31]`` does for the alert clear. A
+  new module ``bpu_barrier`` on ``clk`` takes its rising edge through a flop
+  with no reset, so that a request whose first ``clk`` cycle falls in a core
+  reset is not seen after it. The module holds three state flops (drain,
+  clear and refill) and ignores a request edge while any of them is set.
+* In the request cycle and through the drain, the data input of the ID
+  table's ready register is held at 0, so ``fetch_ready`` falls one cycle
+  after the request is taken and no lookup enters.
+* The drain cannot wait for every ID to be freed. Lookups that fetch
+  discarded after a prediction that left the sequential path are freed only
+  by the commit beat of a later on-path lookup or by a flush, and neither
+  comes while lookups are held off. A six-bit register keeps the youngest
+  on-path ID instead. It takes ``pred_id`` when a prediction leaves with its
+  on-path bit set, takes ``flush_id`` on an accepted flush, and is set to 63
+  by the predictor reset. The drain ends in the first cycle in which the five
+  lookup stage valids (hash, read, compare, select and ``pred_valid``) are
+  low and ``oldest`` equals that ID plus one.
+* The clear flop is set for one cycle after the drain. The predictor reset is
+  the core reset or that flop, and it reaches every ``clk`` module but the
+  AXI block, the clock divider and ``bpu_barrier``. One cycle of it returns
+  the history, records, shadow structures, pointers, pipelines and prediction
+  registers to their reset values, lowers ``fetch_ready`` and
+  ``commit_ready``, and restarts the initialisation pass, which zeroes the
+  macros as after a core reset. The counters, ``alert_seen``, the alert edge
+  detector, the divider and the barrier's own request detector and state
+  flops keep the core reset alone. The youngest on-path register takes the
+  predictor reset.
+* The refill flop holds ``STATUS.barrier_busy`` until the initialisation pass
+  ends, when the ports open again.
+* A core reset clears the three state flops. The AXI reset clears only the
+  request flop, which by then has already been taken.
+
+At gate level the change is: the request flop and its decode of the ``CTRL``
+write, the edge detector and the three state flops with their next-state
+gates, the youngest on-path register with its load multiplexer, its
+increment and the compare with ``oldest``, the test of the stage valids, a
+gate on the ready register's data input, one gate in the reset tree with the
+AXI block's and the divider's loads kept on the core reset, and the
+``STATUS[2]`` term in the read data. Every new flop is a scan flop stitched
+into an existing chain. The ECO record lists each edit with its reason.
 
 
 Clocking
