@@ -173,7 +173,10 @@ layout-check:
 # since the clock port's driver would otherwise be counted into every arc.
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 override HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
-VIEW_ODB = $(LAYOUT_RESULTS)/6_final.odb
+VIEW_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+VIEW_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
+VIEW_NETLIST ?= $(LAYOUT_DIR)/bpu_final.v
+VIEW_DEF ?= $(LAYOUT_DIR)/bpu_final.def
 VIEW_CORNERS = ss tt ff
 view_role_ss = slow
 view_role_tt = typical
@@ -217,11 +220,11 @@ $(HANDOFF_DIR)/bpu.lef: $(VIEW_ODB) $(VIEW_STAMP)
 
 $(HANDOFF_DIR)/bpu.gds: $(VIEW_ODB)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.gds $@
+	cp $(VIEW_GDS) $@
 
 $(HANDOFF_DIR)/bpu.v: $(VIEW_ODB)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/bpu_final.v $@
+	cp $(VIEW_NETLIST) $@
 
 $(HANDOFF_DIR)/%.sdc: $(VIEW_STAMP)
 	$(call stamp_ran,$(VIEW_STAMP))

@@ -11,10 +11,13 @@ SIM_TOOL ?= poppy
 # clock gate cell, whose model comes from the kit; -nospecify drops its timing checks.
 # XCHECK_ARGS=+skip_reset shows the check failing on a start that never resets.
 XCHECK_DIR = $(PROJECT_DIR)/build/xcheck
-XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+# XCHECK_DESIGN and XCHECK_SRC point it at another copy, such as the patched one of release 1.1.
+XCHECK_DESIGN ?= $(PROJECT_DIR)/design.json
+XCHECK_SRC ?=
+XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))')
 XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-XCHECK_FILES = tb/bpu_tb_pkg.sv $(XCHECK_RTL) model/droop_sensor.sv model/fakeregfile_128x64.sv \
-  tests/xcheck/bpu_xcheck_tb.sv
+XCHECK_FILES = $(XCHECK_SRC)tb/bpu_tb_pkg.sv $(XCHECK_RTL) $(XCHECK_SRC)model/droop_sensor.sv \
+  $(XCHECK_SRC)model/fakeregfile_128x64.sv tests/xcheck/bpu_xcheck_tb.sv
 XCHECK_ARGS ?=
 
 # A pass leaves a file, which stands until the stamp of the sources and arguments is newer.
