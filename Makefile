@@ -7,6 +7,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/bench.mk
+include tools/eco.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
@@ -17,7 +18,11 @@ include checks/checks.mk
 # the pin plan, the GDS against the routed DEF, the netlist with each corner's
 # SPEF in the timer, and each corner's Liberty model against the port budgets.
 # A read-back keeps its whole log and leaves a record only when it passes.
-views: final layout-views views-readback
+# Release 1.1 hands off the ECO's database.
+ECO_VIEWS = VIEW_ODB=$(ECO_FINAL) VIEW_GDS=$(ECO_RESULTS)/6_final.gds VIEW_NETLIST=$(ECO_LAYOUT_DIR)/bpu_final.v \
+  VIEW_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def
+views: eco-layout
+	$(MAKE) --no-print-directory layout-views views-readback $(ECO_VIEWS)
 
 READBACK_DIR = $(HANDOFF_DIR)/readback
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -36,15 +41,15 @@ define read_back
 	cp $(basename $@).log $@
 endef
 
-$(READBACK_DIR)/lef.record: $(addprefix $(HANDOFF_DIR)/,bpu.lef droop_sensor.lef) $(LAYOUT_DIR)/bpu_final.def \
+$(READBACK_DIR)/lef.record: $(addprefix $(HANDOFF_DIR)/,bpu.lef droop_sensor.lef) $(VIEW_DEF) \
   $(READBACK_STAMP)
 	$(call read_back,HANDOFF_TECH_LEF=$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef HANDOFF_LEF=$(HANDOFF_DIR)/bpu.lef \
-	  HANDOFF_SENSOR_LEF=$(HANDOFF_DIR)/droop_sensor.lef HANDOFF_DEF=$(LAYOUT_DIR)/bpu_final.def \
+	  HANDOFF_SENSOR_LEF=$(HANDOFF_DIR)/droop_sensor.lef HANDOFF_DEF=$(VIEW_DEF) \
 	  $(CHECK_TOOL) -exit -no_splash $(PROJECT_DIR)/checks/handoff_lef.tcl)
 
-$(READBACK_DIR)/gds.record: $(HANDOFF_DIR)/bpu.gds $(LAYOUT_DIR)/bpu_final.def $(READBACK_STAMP)
+$(READBACK_DIR)/gds.record: $(HANDOFF_DIR)/bpu.gds $(VIEW_DEF) $(READBACK_STAMP)
 	$(call read_back,$(READBACK_PYTHON) $(PROJECT_DIR)/checks/handoff_gds.py $(HANDOFF_DIR)/bpu.gds \
-	  $(LAYOUT_DIR)/bpu_final.def $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt '$(call layout_setting,GDS_ALLOW_EMPTY)')
+	  $(VIEW_DEF) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt '$(call layout_setting,GDS_ALLOW_EMPTY)')
 
 $(READBACK_DIR)/timing_%.record: $(addprefix $(HANDOFF_DIR)/,bpu.v bpu_%.spef func.sdc droop_sensor_%.lib) \
   $(READBACK_STAMP)
@@ -61,18 +66,34 @@ $(READBACK_DIR)/liberty_%.record: $(addprefix $(HANDOFF_DIR)/,bpu_%.lib droop_se
 views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
   $(foreach corner,$(VIEW_CORNERS),timing_$(corner).record liberty_$(corner).record))
 
-# The whole sign-off, from a clean build to GDS: the sign-off command with the
-# release bars, then the project's own checks of what it does not measure, and
-# the hand-off views read back. Every step runs, and the target fails if any
-# of them failed.
+# The whole sign-off, from a clean build to GDS: release 1.0 is rebuilt and
+# signed off with the release bars, then the ECO of release 1.1 is applied to
+# its database and signed off with its own configuration. Each is followed by
+# the project's own checks of what the sign-off does not measure, and the
+# views of release 1.1 are built and read back. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_ARGS ?= --release
+ECO_SIGNOFF_CONFIG = signoff/bpu_eco.toml
+ECO_CHECKS = CHECK_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_eco \
+  CHECK_LOGS=$(PROJECT_DIR)/build/checks/eco
+ECO_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/eco XCHECK_DESIGN=$(ECO_DESIGN) XCHECK_SRC=build/eco/src/
+ECO_SCAN = SCAN_STAGE=eco SCAN_ODB=$(ECO_FINAL)
+ECO_BENCH = BENCH_DESIGN=$(ECO_DESIGN) BENCH_RTL_DIR=$(ECO_SRC)/rtl BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/eco
 signoff: clean
 	$(MAKE) final
 	@failed=""; \
+	echo "== release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for step in targets xcheck "scan-sim SCAN_STAGE=final" bench-assert "layout-views views-readback"; do \
+	for step in targets xcheck "scan-sim SCAN_STAGE=final" bench-assert; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "== release 1.1"; \
+	$(MAKE) --no-print-directory eco-src eco-layout eco-synth || failed="$$failed eco"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
+	for step in "targets $(ECO_CHECKS)" "xcheck $(ECO_XCHECK)" "scan-sim $(ECO_SCAN)" "bench-assert $(ECO_BENCH)" views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-eco"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
@@ -87,10 +108,14 @@ equiv: equiv-synth place
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
+# the patched copy of release 1.1, in a folder of its own
+bench-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bpu_eco_bench
+
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; passed=0; count=0; \
-	for step in bench bench-assert xcheck synth place equiv-place early layout-check scan-sim; do \
+	for step in bench bench-eco bench-assert xcheck synth place equiv-place early layout-check scan-sim; do \
 	  echo "== $$step"; \
 	  count=$$((count + 1)); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
@@ -101,4 +126,4 @@ ci:
 
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
-	  build/bench_assert
+	  build/bench_assert build/eco

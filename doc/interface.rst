@@ -652,7 +652,8 @@ The barrier then runs in four phases, counted in ``clk`` cycles:
        accepted as usual, and lookups accepted before r+2 deliver their
        predictions or are dropped by a flush. Cycle d is the first cycle
        from r+2 on in which no lookup is in the pipeline (none accepted at
-       the edges ending d-5 to d-1) and no on-path ID is outstanding.
+       the edges ending d-5 to d-1 and not dropped by a flush) and no on-path
+       ID is outstanding.
    * - clear
      - d+1
      - ``fetch_ready`` and ``commit_ready`` are low, and a flush or a
@@ -667,13 +668,17 @@ The barrier then runs in four phases, counted in ``clk`` cycles:
 
 An ID is on-path when its lookup was on the predicted path (``pred_meta``
 bit 60, design plan, On-path test and history). The drain waits for the
-youngest on-path ID, which is the ID of the last prediction delivered with
-bit 60 set or the ``flush_id`` of a later accepted flush, to be freed by a
-commit beat, that is for ``oldest`` to equal that ID plus one. Both are
-registered, so a beat accepted at the edge ending c is seen from c+2 and a
-flush at the port in cycle f from f+1. The IDs still outstanding in cycle d
-belong to lookups that fetch discarded after a prediction that left the
-sequential path. No beat will come for them, and the clear frees them.
+youngest on-path ID to be freed. That is the ID of the last prediction
+delivered with bit 60 set, or the ``flush_id`` of a later accepted flush (a
+flush wins over a prediction in the same cycle). It is freed when it is no
+longer between ``oldest`` and ``next``, by its own commit beat or a later
+one. Both pointers and the youngest ID are registered, so a beat accepted at
+the edge ending c is seen from c+2 and a flush at the port in cycle f from
+f+1. The IDs still outstanding in cycle d belong to lookups that fetch
+discarded after a prediction that left the sequential path. Retire sends no beat for
+them (section Commit), and the clear frees them. A beat for such an ID that
+transfers before the request only frees it early. One that transfers after
+the request is not allowed, because after the clear its ID names nothing.
 
 ``fetch_ready`` and ``commit_ready`` are high again from cycle d+130, so the
 first lookup after the barrier can transfer at the edge ending d+130. It is
