@@ -652,8 +652,8 @@ The barrier then runs in four phases, counted in ``clk`` cycles:
        accepted as usual, and lookups accepted before r+2 deliver their
        predictions or are dropped by a flush. Cycle d is the first cycle
        from r+2 on in which no lookup is in the pipeline (none accepted at
-       the edges ending d-5 to d-1 and not dropped by a flush) and no on-path
-       ID is outstanding.
+       the edges ending d-5 to d-1 and not dropped by a flush) and the
+       youngest on-path ID is no longer outstanding.
    * - clear
      - d+1
      - ``fetch_ready`` and ``commit_ready`` are low, and a flush or a

@@ -498,7 +498,9 @@ has.
   on-path bit set, takes ``flush_id`` on an accepted flush, and is set to 63
   by the predictor reset. The drain ends in the first cycle in which the five
   lookup stage valids (hash, read, compare, select and ``pred_valid``) are
-  low and ``oldest`` equals that ID plus one.
+  low and that ID is no longer outstanding, that is ``youngest - oldest`` is
+  at least ``next - oldest``, both taken modulo 64. An ID that a beat freed
+  early, before the request, thus ends the wait as well.
 * The clear flop is set for one cycle after the drain. The predictor reset is
   the core reset or that flop, and it reaches every ``clk`` module but the
   AXI block, the clock divider and ``bpu_barrier``. One cycle of it returns
@@ -516,8 +518,8 @@ has.
 
 At gate level the change is: the request flop and its decode of the ``CTRL``
 write, the edge detector and the three state flops with their next-state
-gates, the youngest on-path register with its load multiplexer, its
-increment and the compare with ``oldest``, the test of the stage valids, a
+gates, the youngest on-path register with its load multiplexer and the
+three compares that place it between ``oldest`` and ``next``, the test of the stage valids, a
 gate on the ready register's data input, one gate in the reset tree with the
 AXI block's and the divider's loads kept on the core reset, and the
 ``STATUS[2]`` term in the read data. Every new flop is a scan flop stitched

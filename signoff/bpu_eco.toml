@@ -130,3 +130,6 @@ reason = "scan_mode bypasses the reset synchronisers, and the tester drives both
 
 [power]
 workload = "test=workload"
+# steady traffic of the workload's first seed, without the resets, the initialisation passes and the barriers
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
