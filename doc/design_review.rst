@@ -382,3 +382,123 @@ model compares every output in every cycle.
      - Ignored. ``fetch_ready`` rises on time, and the first lookup takes
        ID 0.
      - ``+test=flush_race``
+
+
+Predictor barrier review (release 1.1)
+--------------------------------------
+
+Before the barrier's patch was written, one more reviewer, who saw only the
+requirements, the specification and the interface document, worked named
+cases through the change: a request with 63 IDs outstanding, a flush during
+the drain, a core reset and an AXI reset in each phase, a request during the
+initialisation pass, two requests back to back, and an access in the first
+cycle after the barrier. Every fault below is fixed in the specification and
+the interface document. The runs named are those of the patched bench in
+``eco/``, which keeps the twelve runs of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B-1
+     - The drain waited for every ID. Lookups that fetch discarded after a
+       taken prediction among the last five before the request are freed
+       only by a later beat or a flush, and neither comes while lookups are
+       held off, so the drain never ended and the core hung.
+     - high
+     - A register keeps the youngest on-path ID, and the drain ends when the
+       pipeline is empty and that ID is no longer outstanding. The clear
+       frees the discarded IDs.
+     - ``+test=flush_race``, ``+test=workload``
+   * - B-2
+     - The end of the drain after a flush had two readings, one cycle apart.
+     - medium
+     - The end is defined on the registered pointers and the youngest
+       on-path ID, with the cycle at which a beat and a flush are seen.
+     - ``+test=flush_race``, ``+test=id_stall``
+   * - B-3
+     - A request during the refill was both merged and restarted.
+     - medium
+     - A request is ignored in every phase while ``barrier_busy`` would read
+       1.
+     - ``+test=axi``
+   * - B-4
+     - The shortest barrier was given as 131 cycles.
+     - low
+     - 132 cycles, from the write's edge to the first edge at which a lookup
+       can transfer again.
+     - ``+test=init``, ``+test=axi``
+   * - B-5
+     - The paragraph on the last beat of the drain said d is at most c+2.
+     - low
+     - d is at least c+2, so the beat's write lands no later than the edge
+       ending d.
+     - ``+test=id_stall``
+   * - B-6
+     - The reset of the barrier's own flops was not given. On the predictor
+       reset, the refill flop would be cleared at the edge that sets it.
+     - high
+     - The request detector and the three phase flops keep the core reset
+       alone.
+     - ``+test=axi`` (``barrier_busy`` in the refill)
+   * - B-7
+     - A request met by the last cycle of a core reset could be taken after
+       it if the edge detector were reset.
+     - medium
+     - The edge detector has no reset, so such a request is dropped.
+     - ``+test=reset_core``
+   * - B-8
+     - ``commit_ready`` was said to be low in the clear cycle, but the plan
+       gated only ``fetch_ready``.
+     - medium
+     - ``commit_ready`` takes the predictor reset, so it is low in the clear
+       cycle.
+     - every run with a barrier (checked each cycle)
+   * - B-9
+     - What ``STATUS`` reads in the clear cycle was not given.
+     - low
+     - Given in the interface document.
+     - ``+test=axi``
+   * - B-10
+     - ``FLUSHES`` counts accepted flushes, but a flush in the clear cycle was
+       called ignored and still counted.
+     - low
+     - The register counts flushes at the port outside a core reset and the
+       initialisation pass, the clear cycle included.
+     - ``+test=axi``, ``+test=init``, ``+test=reset_axi``
+   * - B-11
+     - The older sections gave the release 1.0 rules for ``fetch_ready``,
+       ``commit_ready``, flushes, resolutions, ``next``, the written bit and
+       the initialisation pass as complete.
+     - medium
+     - Each names the barrier where it changes the rule.
+     - every run with a barrier
+   * - B-12
+     - After a barrier, a flush naming retire's last ID before it would
+       corrupt the pointers.
+     - medium
+     - The most recently committed ID after a barrier is 63, as after a core
+       reset.
+     - ``+test=flush_race``
+   * - B-13
+     - The reason given for merging a second request was false, since beats
+       in the drain train the tables.
+     - low
+     - The reason is that every write between the two requests lands before
+       the clear. Two writes take effect at least 6 cycles apart.
+     - ``+test=axi``
+
+A second request whose request cycle falls in the clear cycle of the first
+was not reached by any run, since it needs a drain that ends exactly 6
+cycles after the first request. ``STATUS.init_busy`` in the clear cycle of a
+request made during the initialisation pass is not checked either, because
+no AXI read samples that cycle in the runs. The bench's own review of the
+drain found that a beat for a discarded ID sent before the request moved
+``oldest`` past the youngest on-path ID plus one, which the first form of
+the rule (equality) would never have seen. The rule now tests whether the ID
+is still outstanding (``+test=flush_race``, ``+test=reset_axi``).
