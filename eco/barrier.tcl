@@ -590,7 +590,7 @@ for { set bit 0 } { $bit < 6 } { incr bit } {
   lappend youngest [scan_flop "u_barrier.youngest\\\[$bit\\\]\$_DFFE_PP_" $core_clock $barrier_anchor]
 }
 
-set request_true [gate eco_barrier_request_true INVx1_ASAP7_75t_R $barrier_anchor [list A [pin_net $request QN]]]
+set request_true [gate eco_barrier_request_true INVx3_ASAP7_75t_R $axi_anchor [list A [pin_net $request QN]]]
 reconnect $request_prev D $request_true
 set start_n [gate eco_barrier_start_n NAND2x1_ASAP7_75t_R $ready_anchor \
   [list A $request_true B [pin_net $request_prev QN]]]
