@@ -13,11 +13,16 @@ CHECK_LOGS ?= $(CHECKS_ROOT)/build/checks
 CHECK_DEF ?= $(CHECKS_ROOT)/build/layout/bpu_final.def
 CHECK_FLOORPLAN_DEF ?= $(CHECKS_ROOT)/build/layout/bpu_floorplan.def
 CHECK_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
-CHECK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 
-# sign-off's slow-corner SPEF when it is newer than the DEF, else our own extraction
-SIGNOFF_SPEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_ROOT)/build/signoff/bpu/parasitics/,*SS*.spef *slow*.spef)))
-CHECK_SPEF ?= $(if $(SIGNOFF_SPEF),$(shell test '$(SIGNOFF_SPEF)' -nt '$(CHECK_DEF)' && echo '$(SIGNOFF_SPEF)'))
+# PARASITICS
+# The timing checks read exactly the source named here: signoff for the
+# slow-corner SPEF in the sign-off folder of the configuration, which must have
+# been extracted from CHECK_DEF, or extract for our own extraction of that DEF.
+# A missing source fails the check rather than falling back to the other.
+CHECK_PARASITICS ?= signoff
+CHECK_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/$(basename $(notdir $(or $(SIGNOFF_CONFIG),signoff/bpu.toml)))
+CHECK_SPEF ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
+CHECK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 
 CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -28,7 +33,8 @@ CHECK_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.
   $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ss.lib
 
 CHECK_ENV = CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
-  CHECK_SPEF='$(CHECK_SPEF)' CHECK_RCX='$(CHECK_RCX)' CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)'
+  CHECK_PARASITICS='$(CHECK_PARASITICS)' CHECK_SIGNOFF='$(CHECK_SIGNOFF)' CHECK_SPEF='$(CHECK_SPEF)' \
+  CHECK_RCX='$(CHECK_RCX)' CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)'
 
 # the whole log stays in build/checks; the figures and the verdict are shown
 define run_check
@@ -36,7 +42,7 @@ define run_check
 	@echo "== $(1)"
 	@cd $(CHECKS_ROOT) && $(CHECK_ENV) $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS) \
 	  $(CHECKS_DIR)/$(1).tcl > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(FIGURE|PASS|FAIL|miss:|Error)' $(CHECK_LOGS)/$(1).log; \
+	  grep -E '^(parasitics:|FIGURE|PASS|FAIL|miss:|Error)' $(CHECK_LOGS)/$(1).log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECK_LOGS)/$(1).log; then echo FAIL; fi; \
 	  exit $$status
 endef

@@ -49,6 +49,9 @@ if { ![info exists layout_def] } {
 }
 read_def [input_file $layout_def]
 set block [ord::get_db_block]
+if { ![info exists read_libraries] || !$read_libraries } {
+  puts "parasitics: none"
+}
 set dbu [$block getDbUnitsPerMicron]
 
 proc um { value } {

@@ -8,10 +8,32 @@ read_sdc [input_file CHECK_SDC]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Sign-off's SPEF when one is given, else our own extraction of the routed DEF.
-if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
-  read_spef [input_file CHECK_SPEF]
-} else {
+set parasitics [setting CHECK_PARASITICS]
+if { $parasitics == "signoff" } {
+  set spef [setting CHECK_SPEF]
+  set signoff_dir [setting CHECK_SIGNOFF]
+  if { ![file isfile $spef] } {
+    verdict [list "no sign-off SPEF $spef"]
+  }
+
+  # The run's report holds a hash of every file it read, which ties the SPEF
+  # to this DEF. A SPEF left over from another layout would pass unnoticed.
+  set report [file join $signoff_dir report.json]
+  if { ![file isfile $report] } {
+    verdict [list "no report.json in $signoff_dir to show which DEF $spef came from"]
+  }
+  package require json
+  set handle [open $report]
+  set inputs [dict get [json::json2dict [read $handle]] inputs]
+  close $handle
+  set def_hash [lindex [exec sha256sum [input_file CHECK_DEF]] 0]
+  if { [lsearch -exact [dict values $inputs] $def_hash] < 0 } {
+    verdict [list "the sign-off run in $signoff_dir did not read [setting CHECK_DEF]"]
+  }
+
+  puts "parasitics: signoff $spef"
+  read_spef $spef
+} elseif { $parasitics == "extract" } {
   set routed 0
   foreach net [$block getNets] {
     if { [$net getWire] != "NULL" } {
@@ -20,7 +42,7 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
     }
   }
   if { !$routed } {
-    error "[setting CHECK_DEF] has no routed wires, and no SPEF was given"
+    verdict [list "[setting CHECK_DEF] has no routed wires to extract"]
   }
   # through a SPEF file, as the flow's final report does
   define_process_corner -ext_model_index 0 X
@@ -31,8 +53,11 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
     file delete $extracted
     error "extraction wrote no parasitics"
   }
+  puts "parasitics: extract [setting CHECK_DEF] with [setting CHECK_RCX]"
   read_spef $extracted
   file delete $extracted
+} else {
+  verdict [list "CHECK_PARASITICS is '$parasitics', not signoff or extract"]
 }
 
 # Drivers whose loads lack parasitics, fully or in part. Each check then
