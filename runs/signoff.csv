@@ -14,3 +14,20 @@ bpu,setup_slack_ns,0.024781
 bpu,synth_cells,44686
 bpu,timed_endpoints,60313
 bpu,wire_length_um,561102
+bpu_eco,bench_cycles,6133
+bpu_eco,bench_lookup_rate_pct,100
+bpu_eco,bench_power_window_end_ns,1593.48
+bpu_eco,bench_power_window_start_ns,182.28
+bpu_eco,cell_area_um2,8581.06
+bpu_eco,core_area_um2,23370.1
+bpu_eco,die_area_um2,24748.1
+bpu_eco,excepted_endpoints,16
+bpu_eco,exceptions,8
+bpu_eco,hold_slack_ns,0.013711
+bpu_eco,max_delays_ns,1.347
+bpu_eco,period_ns,1.176
+bpu_eco,power_mw,124.53
+bpu_eco,setup_slack_ns,0.023173
+bpu_eco,synth_cells,44650
+bpu_eco,timed_endpoints,60368
+bpu_eco,wire_length_um,562902
