@@ -131,9 +131,10 @@ layout-picture:
 # The small picture of the routed block in doc/, committed with the README: cells and macros without the
 # wires. It is stored with a palette, which takes it from about 800 kB to under 100 kB.
 README_PICTURE ?= $(PROJECT_DIR)/doc/layout.png
+README_PICTURE_DEF ?= $(LAYOUT_DIR)/bpu_final.def
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 readme-picture:
-	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF_IN=$(LAYOUT_DIR)/bpu_final.def \
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF_IN=$(README_PICTURE_DEF) \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_RESOLUTION=0.2 LAYOUT_NO_WIRES=1 \
 	  LAYOUT_PNG=$(abspath $(README_PICTURE)).full.png \
 	  $(PICTURE_TOOL) -exit -no_splash $(LAYOUT_PICTURE) > $(LAYOUT_LOGS)/picture_readme.log 2>&1
