@@ -155,13 +155,88 @@ Retire and execute obligations
   frees every older ID, including those of lookups that fetch abandoned.
 * Return ``pred_meta`` unchanged as ``commit_meta``. The main tables are
   written from it and from the beat's fields, with no read.
-* ``commit_ready`` is low only during reset and the initialisation pass.
+* ``commit_ready`` is low only during reset, the initialisation pass and the
+  clear and refill of a predictor barrier.
+* Send no beat for an ID whose lookup fetch discarded once a predictor
+  barrier has been requested. The drain of the barrier waits only for the
+  youngest on-path ID.
 * ``flush_id`` must name an outstanding ID or the most recently committed one.
 * Send at most one execute resolution for each branch, only for IDs that are
   outstanding. After a flush, send none for an ID after ``flush_id`` later
   than the next cycle, and none at all for a branch of ``flush_id`` above
   ``flush_slot``. The block cannot tell such a late resolution from one for
   the lookup that reused the ID, or from a branch below ``flush_slot``.
+
+
+Predictor barrier (release 1.1)
+-------------------------------
+
+Release 1.1 adds a predictor barrier, made as an ECO on the routed block of
+release 1.0: the pins, outline, floorplan, power grid and every released
+cell's place are unchanged. Software clears every piece of trained state, the
+17 macros included, by writing 1 to ``CTRL[2]`` (offset 0x004, byte lane 0),
+and polls ``STATUS[2]`` (``barrier_busy``, offset 0x008) until it reads 0. The
+same write sets ``predict_en`` and ``shadow_en`` from bits [1:0]. The
+counters, ``alert_seen``, ``CTRL`` and ``TRIM`` keep their values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - phase
+     - ``clk`` cycles
+     - ports
+   * - request
+     - r+1
+     - a lookup can still transfer
+   * - drain
+     - r+2 to d
+     - ``fetch_ready`` low; beats, flushes and resolutions as usual
+   * - clear
+     - d+1
+     - ``fetch_ready`` and ``commit_ready`` low, flushes and resolutions
+       ignored
+   * - refill
+     - d+2 to d+129
+     - both readies low, the initialisation pass rewrites the macros
+
+r is the ``clk`` cycle ending with the ``axi_clk`` edge at which the write
+takes effect, and d the first cycle from r+2 on with no lookup in the
+pipeline and the youngest on-path ID retired. With nothing to retire the
+barrier takes 132 cycles, 155 ns at 850 MHz, from the write's edge to the
+first edge at which a lookup transfers again. The drain lasts as long as
+retire takes to commit the branches on the predicted path, and the core must
+go on committing them while ``fetch_ready`` is low. A core reset ends a
+barrier; an AXI reset does not. The interface document gives every case.
+
+Figures that moved with the ECO, from the sign-off run of each release on one
+machine (``eco_r1_barrier``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack at SS (``flush_valid`` to the history)
+     - +24.8 ps
+     - +23.2 ps
+   * - ``axi_clk`` insertion, max, and skew
+     - 257.3 / 2.6 ps
+     - 257.7 / 2.9 ps
+   * - IR drop on VDD
+     - 0.501% (3.51 mV)
+     - 0.511% (3.57 mV)
+   * - cells placed
+     - 53,467
+     - 53,556 (89 added)
+
+Hold slack, the ``clk`` tree, the alert delay, the keep-outs, the drop on
+VSS and ``VDD_SNS`` and the port budgets of the models did not move beyond
+0.1 ps or 0.01%. The power at TT over a window of steady traffic is
+124.5 mW. The hand-off views of ``make views`` are now those of the ECO's
+database.
 
 
 Sensor

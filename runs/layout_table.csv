@@ -30,3 +30,4 @@ layout_r20_flush_bypass,44686,final (GDS),+53.9 (stage),0,+36.7 (stage),,,0,2335
 layout_r21_frozen_outline,44686,final (GDS),+10.9 (stage),0,+40.4 (stage),,2,0,23370,53467,53.96,throughput_flush_bubble.rst
 signoff_r4_record,44686,sign-off (layout r21 rebuilt),+24.8,0,+39.7,+13.7,2,0,23370,53467,53.96,signoff_r4_record.rst
 release_1_0,44686,clean rebuild and sign-off --release,+24.8,0,+39.7,+13.7,2,0,23370,53467,53.96,release_1_0.rst
+eco_r1_barrier,44650,ECO on the release database (GDS),+23.2,0,+39.7,+13.7,,0,23370,53556,53.96,eco_r1_barrier.rst
