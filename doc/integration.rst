@@ -232,11 +232,12 @@ machine (``eco_r1_barrier``):
      - 53,467
      - 53,556 (89 added)
 
-Hold slack, the ``clk`` tree, the alert delay, the keep-outs, the drop on
-VSS and ``VDD_SNS`` and the port budgets of the models did not move beyond
-0.1 ps or 0.01%. The power at TT over a window of steady traffic is
-124.5 mW. The hand-off views of ``make views`` are now those of the ECO's
-database.
+Hold slack, the ``clk`` tree, the alert delay, the keep-outs and the drop on
+VSS and ``VDD_SNS`` did not move beyond 0.1 ps or 0.01%. In the models,
+commit and flush setup at SS has 13.9 ps to spare (14.3 ps on release 1.0),
+and the alert bound is 115.6 ps at SS (115.5 ps). The power at TT over a
+window of steady traffic is 124.5 mW. The hand-off views of ``make views``
+are now those of the ECO's database.
 
 
 Sensor
@@ -297,14 +298,15 @@ SDC                the block's constraints in ``func`` and ``shift``
 sensor             the sensor's own LEF and Liberty (SS, TT, FF), beside them
 =================  ===========================================================
 
-The read-back of the release run found every signal pin on its planned edge
-and layer, the supply pins on M9 only (VDD 27, VSS 28, ``VDD_SNS`` 2, all
-1.6 um wide), every component of the routed DEF in the GDS, and every used
-port with its arcs. Input constraints and output delays of the models sit
-inside the port budgets of the interface document at every corner; the
-tightest are commit and flush setup at SS (14.3 ps to spare) and AXI input
-hold at FF. The netlist and each SPEF were read by the timer together, with
-224 unannotated drivers that have no load.
+The read-back of the release run, and again that of release 1.1 in its clean
+run, found every signal pin on its planned edge and layer, the supply pins on
+M9 only (VDD 27, VSS 28, ``VDD_SNS`` 2, all 1.6 um wide), every component of
+the routed DEF in the GDS, and every used port with its arcs. Input
+constraints and output delays of the models sit inside the port budgets of the
+interface document at every corner; the tightest are commit and flush setup at
+SS (14.3 ps to spare, 13.9 ps on release 1.1) and AXI input hold at FF. The
+netlist and each SPEF were read by the timer together, with 224 unannotated
+drivers that have no load.
 
 The corners are SS (0.63 V, 100 C), TT and FF with the kit's libraries at
 each. The SRAM has a typical view only, which serves every corner with 10%
