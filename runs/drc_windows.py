@@ -35,8 +35,9 @@ def read_note(run):
 
 # WINDOW PLACEMENT
 # A window's GDS holds every shape that touches the window, so long straps and
-# the odd whole cell reach beyond it. The small shapes, trimmed of their outer
-# half percent, give its extent, which must fit exactly one cell of the grid.
+# whole cells on its edges reach beyond it. Each small shape votes for the cell
+# of the grid that holds its centre; the window is the cell with more than half
+# of the votes and at least twice the next one's.
 def extent(layout):
     top = layout.top_cell()
     die = None
@@ -54,15 +55,18 @@ def extent(layout):
     return die, xs, ys
 
 
-def trimmed(values):
-    values = sorted(values)
-    cut = len(values) // 200
-    return values[cut], values[len(values) - 1 - cut]
-
-
-def grid_index(low, high, pitch, count):
-    found = [i for i in range(count) if low >= i * pitch - HALO_UM and high <= (i + 1) * pitch + HALO_UM]
-    return found[0] if len(found) == 1 else None
+def vote(xs, ys, grid):
+    columns, rows, width, height = grid
+    votes = {}
+    for x, y in zip(xs, ys):
+        cell = (min(int(x // width), columns - 1), min(int(y // height), rows - 1))
+        votes[cell] = votes.get(cell, 0) + 1
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    best, count = ranked[0]
+    second = ranked[1][1] if len(ranked) > 1 else 0
+    if count * 2 <= len(xs) or count < 2 * second:
+        return None, ranked[:3]
+    return best, ranked[:3]
 
 
 def windows_of(run):
@@ -89,12 +93,10 @@ def windows_of(run):
         if columns * rows != total:
             fail(f"{path}: a {columns} x {rows} grid of the die is not the report's {total} windows")
         grid = (columns, rows, die.width() / columns, die.height() / rows)
-        x_low, x_high = trimmed(xs)
-        y_low, y_high = trimmed(ys)
-        column = grid_index(x_low, x_high, grid[2], columns)
-        row = grid_index(y_low, y_high, grid[3], rows)
-        if column is None or row is None:
-            fail(f"{path}: shapes from ({x_low:.2f}, {y_low:.2f}) to ({x_high:.2f}, {y_high:.2f}) um fit no single window")
+        cell, ranked = vote(xs, ys, grid)
+        if cell is None:
+            fail(f"{path}: no window holds most of its {len(xs)} small shapes: {ranked}")
+        column, row = cell
         if (column, row) in tiles.values():
             fail(f"{path}: window ({column}, {row}) drawn twice")
         tiles[path.stem] = (column, row)
