@@ -666,19 +666,19 @@ The barrier then runs in four phases, counted in ``clk`` cycles:
        17 macros at the edge ending d+2+k, for k from 0 to 127.
        ``STATUS.init_busy`` reads 1 until word 127 is written.
 
-An ID is on-path when its lookup was on the predicted path (``pred_meta``
-bit 60, design plan, On-path test and history). The drain waits for the
-youngest on-path ID to be freed. That is the ID of the last prediction
-delivered with bit 60 set, or the ``flush_id`` of a later accepted flush (a
-flush wins over a prediction in the same cycle). It is freed when it is no
-longer between ``oldest`` and ``next``, by its own commit beat or a later
-one. Both pointers and the youngest ID are registered, so a beat accepted at
-the edge ending c is seen from c+2 and a flush at the port in cycle f from
-f+1. The IDs still outstanding in cycle d belong to lookups that fetch
-discarded after a prediction that left the sequential path. Retire sends no beat for
-them (section Commit), and the clear frees them. A beat for such an ID that
-transfers before the request only frees it early. One that transfers after
-the request is not allowed, because after the clear its ID names nothing.
+An ID is on-path when its lookup was on the predicted path (``pred_meta`` bit
+60, design plan, On-path test and history). The drain waits for the youngest
+on-path ID to be freed. That is the ID of the last prediction delivered with
+bit 60 set, or the ``flush_id`` of a later accepted flush (a flush wins over a
+prediction in the same cycle). It is freed when it is no longer between
+``oldest`` and ``next``, by its own commit beat or a later one. Both pointers
+and the youngest ID are registered, so a beat accepted at the edge ending c is
+seen from c+2 and a flush at the port in cycle f from f+1. The IDs still
+outstanding in cycle d belong to lookups that fetch discarded after a
+prediction that left the sequential path. Retire sends no beat for them
+(section Commit), and the clear frees them. A beat for such an ID that
+transfers before the request only frees it early. One that transfers after the
+request is not allowed, because after the clear its ID names nothing.
 
 ``fetch_ready`` and ``commit_ready`` are high again from cycle d+130, so the
 first lookup after the barrier can transfer at the edge ending d+130. It is
@@ -698,7 +698,9 @@ edge ending d, one edge before the clear. ``pred_*`` outputs read 0 after the
 clear until the next prediction.
 
 In the clear cycle ``STATUS`` reads ``barrier_busy`` 1, ``core_reset`` 0,
-``init_busy`` 0 and the outstanding and shadow counts that the drain left. In
+``init_busy`` as in the drain (1 only for a request made during the
+initialisation pass), and the outstanding and shadow counts that the drain
+left. In
 the refill it reads ``barrier_busy`` 1, ``init_busy`` 1 and zero counts.
 ``STATUS.core_reset`` follows the core reset alone.
 
