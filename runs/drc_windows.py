@@ -37,7 +37,7 @@ def read_note(run):
 # A window's GDS holds every shape that touches the window, so long straps and
 # whole cells on its edges reach beyond it. Each small shape votes for the cell
 # of the grid that holds its centre; the window is the cell with more than half
-# of the votes and at least twice the next one's.
+# of the votes and a third more than the next one.
 def extent(layout):
     top = layout.top_cell()
     die = None
@@ -64,7 +64,7 @@ def vote(xs, ys, grid):
     ranked = sorted(votes.items(), key=lambda item: -item[1])
     best, count = ranked[0]
     second = ranked[1][1] if len(ranked) > 1 else 0
-    if count * 2 <= len(xs) or count < 2 * second:
+    if count * 2 <= len(xs) or count * 3 < 4 * second:
         return None, ranked[:3]
     return best, ranked[:3]
 
