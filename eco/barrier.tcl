@@ -1,11 +1,7 @@
-# Release 1.1 predictor barrier, as an ECO on the routed database of release 1.0.
-# Every released cell keeps its place; the new cells are legalized around them
-# and only the nets whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set edits [open $::env(ECO_EDITS) w]
 set touched_nets {}
@@ -123,7 +119,6 @@ proc gate { name master anchor pins } {
 # ports its output reaches: the AXI block and the divider keep the core
 # reset, everything else takes the predictor reset.
 
-set reset_root_gate [driver_of [find_net core_reset_pin]]
 set reset_root_gate NULL
 foreach iterm [[find_net core_reset_pin] getITerms] {
   if { ![$iterm isOutputSignal] } {
@@ -747,12 +742,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# TIMING OF THE EDITED DATABASE
+# PATHS THROUGH THE NEW NETS
+# Estimated from the global route, for a first look; sign-off times the block.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-foreach corner [sta::corners] {
-  puts "ECO corner [$corner name]: setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
-}
 report_checks -path_delay max -through [get_nets -quiet eco_*] -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -through [get_nets -quiet eco_*] -group_path_count 5 -format full_clock_expanded
 
