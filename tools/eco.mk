@@ -100,7 +100,7 @@ $(ECO_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(ECO_STAMP)
 	ECO_START=$(ECO_START) ECO_EDITS=$(ECO_LAYOUT_DIR)/eco_edits.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/barrier.tcl RUN_LOG_NAME_STEM=5_9_eco > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { grep -E 'Error|ERROR' $(ECO_LOGS)/eco.log | head; exit 1; }
-	grep -E '^ECO corner|nets rerouted|new cells|moved to their side' $(ECO_LOGS)/eco.log $(ECO_LAYOUT_DIR)/eco_edits.txt || true
+	grep -E 'nets rerouted|new cells|moved to their side' $(ECO_LAYOUT_DIR)/eco_edits.txt
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
 	cd $(ECO_LAYOUT_DIR) && LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF_OUT=$(ECO_LAYOUT_DIR)/bpu_final.def \
