@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-``make signoff`` ran on a clean clone of commit 7bfb83a, with an empty build
-folder and the locked limits beside it. In 40 minutes it rebuilt release 1.0
+``make signoff`` ran on a clean clone of commit dece0ea, with an empty build
+folder and the locked limits beside it. In 43 minutes it rebuilt release 1.0
 to GDS and signed it off with the release bars, ran the project's own steps
 on it, applied the ECO of release 1.1 to its routed database, signed the ECO
 off with its own configuration and the release bars, ran the own steps on
@@ -17,6 +17,11 @@ run equals that of the release 1.0 run on this machine but the RTL
 simulation time, and every figure of the second equals the ECO's
 ``--record`` run (``eco_r1_barrier``); the ``record`` check compared its 17
 items and passed them all.
+
+The same target had run at commit 7bfb83a, before the ECO script lost its
+header and an unused line and stopped printing a slack estimate. It ended
+with the same three lines and the same figures, and the ECO's final DEF of
+the two runs is the same file byte for byte.
 
 Own steps
 ---------
