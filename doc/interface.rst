@@ -558,7 +558,8 @@ Registers
      - RW
      - 0x0000_0003
      - [0] predict_en, [1] shadow_en, [2] barrier (release 1.1: write 1 to
-       request a predictor barrier, reads 0), all in byte lane 0
+       request a predictor barrier, reads 0), [3] base_only (release 1.2),
+       all in byte lane 0
    * - 0x008
      - STATUS
      - RO, [31] W1C
@@ -606,10 +607,13 @@ core is in reset, ``STATUS`` reads 0x0000_0002 and the counters read 0.
 
 ``CTRL`` and ``TRIM`` live in the AXI domain. ``predict_en`` at 0 makes every
 prediction not taken at slot 7 with no known branch. ``shadow_en`` at 0 stops
-the shadow searches and the shadow writes at execute. A new value acts on
-every lookup whose n+4 (``predict_en``) or n+2 (``shadow_en``) cycle follows
-the edge at which the write takes effect, and on every resolution whose e+1
-cycle follows it. The sensor compares against a new ``TRIM`` from
+the shadow searches and the shadow writes at execute. ``base_only`` at 1
+makes every lookup miss in the four tagged tables (section Base-table mode).
+A new value acts on every lookup whose n+4 (``predict_en``), n+2
+(``shadow_en``) or n+3 (``base_only``) cycle follows the edge at which the
+write takes effect, and on every resolution whose e+1 cycle follows it. A
+write of ``CTRL`` with ``s_axi_wstrb[0]`` set writes all three fields, so
+software that changes one of them writes the others as it read them. The sensor compares against a new ``TRIM`` from
 the next ``clk`` edge on.
 
 
@@ -728,6 +732,49 @@ A request meets other events as follows.
 * ``LOOKUPS``, ``TAKEN``, ``COMMITS`` and ``ALERTS`` count as usual through
   the barrier. ``FLUSHES`` counts a flush at the port in the clear cycle,
   although the clear leaves nothing for it to free.
+
+Base-table mode
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``CTRL[3]``, ``base_only``, which resets to 0, so that
+``CTRL`` still resets to 0x3 and software written for release 1.1, which
+writes bit 3 as 0, keeps the tagged tables in use. At 1 every lookup sees no
+tag hit in any of the four tagged tables. Its direction and its metadata are
+exactly those of a lookup that missed in all four tables with the same macro
+words, history and shadow state: the provider and the alternate are the base
+table, the direction is the base counter (from the shadow buffer where it
+holds that counter and ``shadow_en`` is 1), and the allocation table is the
+lowest tagged table whose entry at the slot has useful bits 0, or none. The
+main BTB, the shadow BTB, the on-path test and the history work as usual.
+
+Commit beats train the tables from their metadata as always, so a branch
+that mispredicts under ``base_only`` still allocates in a tagged table, and
+the tagged tables keep their contents. Clearing ``base_only`` brings them back
+with what they learnt meanwhile. ``base_only`` reads back at ``CTRL[3]``.
+
+Let the write take effect at the ``axi_clk`` edge that ends ``clk`` cycle w.
+A lookup whose cycle n+3 is w or earlier compares its tags with the old
+value, and a lookup whose cycle n+3 is w+1 or later with the new one. In a
+stream of one lookup a cycle, the lookup accepted at the edge ending w-2 is
+the first one that the write affects. ``base_only`` meets other events as
+follows.
+
+* A predictor barrier does not change ``base_only``. A write of ``CTRL`` with
+  bits 2 and 3 set requests the barrier and sets ``base_only`` at the same
+  edge, and the first lookup after the barrier misses in the tagged tables. A
+  write during any phase of the barrier acts as written, and the lookups of
+  the drain use the value that stands in their cycle n+3.
+* During the initialisation pass, after a core reset or in a barrier's
+  refill, no lookup transfers. A write then acts on the first lookup after
+  the pass.
+* A core reset leaves ``base_only`` as it is, with the rest of ``CTRL``.
+* An AXI reset returns ``base_only`` to 0 at edge A+2 (section AXI reset
+  alone), so a lookup whose cycle n+3 follows that edge uses the tagged tables
+  again. A write that the AXI reset drops has no effect.
+* With ``predict_en`` at 0 every prediction is not taken at slot 7, whatever
+  ``base_only`` is, and the metadata follow the base-table mode as above.
+  With ``shadow_en`` at 0 the base counter comes from the macro alone.
+
 
 Resets
 ------
@@ -912,3 +959,14 @@ Where requests meet
    * - A barrier request and a write of ``predict_en`` or ``shadow_en``
      - A write of ``CTRL`` with bit 2 set does both. The enables act as
        written, in every phase of the barrier.
+   * - A write of ``base_only`` and a lookup in its compare cycle n+3
+     - A lookup whose n+3 is the cycle that the write's edge ends uses the old
+       value. The next one uses the new value.
+   * - A write of ``base_only`` and a commit beat of a lookup made before it
+     - The beat trains the tables from its own metadata, formed with the
+       value that its lookup saw.
+   * - A write of ``base_only`` and a barrier request in one write
+     - Both act at the same edge. The barrier clears the tables and
+       ``base_only`` stays as written.
+   * - ``CTRL`` read at the edge at which a write of ``base_only`` takes effect
+     - The read returns the old value, as for any register.

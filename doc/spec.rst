@@ -526,6 +526,32 @@ AXI block's and the divider's loads kept on the core reset, and the
 into an existing chain. The ECO record lists each edit with its reason.
 
 
+Base-table mode (release 1.2)
+-----------------------------
+
+Release 1.2 adds ``CTRL[3]``, ``base_only``, which makes every lookup miss in
+the four tagged tables while they go on training. Its cycles and the
+outcomes where it meets the barrier and the resets are in the interface
+document (Base-table mode). It is made in metal alone on the spare cells of
+the base (section Spare cells), so it has one register and a few gates.
+
+* ``base_only`` is a flop in the AXI block on ``axi_clk``, written with the
+  rest of ``CTRL`` from bit 3 of the held write data and cleared by the AXI
+  reset. It is read back at bit 3 of the ``CTRL`` word.
+* It masks each of the 32 tag hits (four tables, eight slots) in the compare
+  stage, cycle n+3, ahead of the provider, alternate and allocation choice, so
+  every later field of the slot result is that of a lookup that missed in all
+  four tables. The flop's ``axi_clk`` edges are ``clk`` edges, so the path
+  into the compare logic is timed as one ``clk`` period, like the other
+  ``CTRL`` fields.
+
+At gate level the change is: one spare scan flop on the nearest ``axi_clk``
+leaf, stitched into the AXI block's scan chain, its next-state gates from the
+``CTRL`` write decode, the read-back term of ``s_axi_rdata[3]``, and one
+spare gate on each hit, fed by a small buffer tree of ``base_only``. The ECO
+record lists each edit with its reason.
+
+
 Clocking
 --------
 
