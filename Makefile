@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/bench.mk
 include tools/eco.mk
+include tools/metal.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
