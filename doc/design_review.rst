@@ -502,3 +502,59 @@ drain found that a beat for a discarded ID sent before the request moved
 ``oldest`` past the youngest on-path ID plus one, which the first form of
 the rule (equality) would never have seen. The rule now tests whether the ID
 is still outstanding (``+test=flush_race``, ``+test=reset_axi``).
+
+
+Base-table mode review (release 1.2)
+------------------------------------
+
+Before the patch of ``base_only`` was written, one more reviewer, who saw
+only the requirements, the specification and the interface document, worked
+cases through the change: a write of ``CTRL`` with each combination of bits,
+writes in each phase of a barrier and during the initialisation pass, each
+reset alone and both together around a write, lookups in flight at the
+write's edge, commits of lookups made before and after it, the enables at 0
+with ``base_only`` at 1, and read-back. The faults below are fixed in the
+specification and the interface document. The runs named are those of the
+release 1.2 bench, which keeps every run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - The plan made the change on spare cells that no section established,
+       and called about 40 cells "a few gates", with no slack given for the
+       compare stage after the hit masks.
+     - high
+     - The specification plans the spare cells (section Spare cells) and
+       counts the cells of the change. The ECO records give the slack of the
+       compare stage and of the ``base_only`` paths.
+     - spares plan check, metal ECO sign-off
+   * - M-2
+     - ``CTRL[31:4]`` had no specified value, so the claim that release 1.1
+       software keeps the tagged tables on had no rule behind it, and
+       software could not detect the mode.
+     - low
+     - ``CTRL[31:4]`` reads 0 and ignores writes, as ``CTRL[31:3]`` did in
+       release 1.1. A write of 1 to bit 3 that reads back 1 detects the mode.
+     - ``+test=base_only``
+   * - M-3
+     - With ``shadow_en`` cleared and ``base_only`` set in one write, the base
+       counter of the lookup whose n+2 is the write's cycle had two readings.
+     - low
+     - The counter comes from the shadow buffer where the search in n+2
+       found it, with ``shadow_en`` as it stood in n+2.
+     - ``+test=base_only``
+   * - M-4
+     - The lookup pipeline, the AXI reset and the scan chain counts were not
+       updated for the new mode and flop, and one more flop in a chain flips
+       the parity of its ``scan_out``.
+     - low
+     - Each section names the change. The scan shift simulation traces the
+       chains and their lengths from each netlist.
+     - scan shift simulation of the metal ECO

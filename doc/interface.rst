@@ -738,12 +738,16 @@ Base-table mode
 
 Release 1.2 adds ``CTRL[3]``, ``base_only``, which resets to 0, so that
 ``CTRL`` still resets to 0x3 and software written for release 1.1, which
-writes bit 3 as 0, keeps the tagged tables in use. At 1 every lookup sees no
+writes bit 3 as 0, keeps the tagged tables in use. ``CTRL[31:4]`` reads 0 and ignores writes, as
+``CTRL[31:3]`` did in release 1.1, so read-modify-write software writes bit 3
+as 0 there, and a write of 1 to bit 3 that reads back as 1 tells software that
+the mode is present. At 1 every lookup sees no
 tag hit in any of the four tagged tables. Its direction and its metadata are
 exactly those of a lookup that missed in all four tables with the same macro
 words, history and shadow state: the provider and the alternate are the base
-table, the direction is the base counter (from the shadow buffer where it
-holds that counter and ``shadow_en`` is 1), and the allocation table is the
+table, the direction is the base counter (from the shadow buffer where the
+lookup's search in n+2 found that counter, with ``shadow_en`` as it stood in
+n+2), and the allocation table is the
 lowest tagged table whose entry at the slot has useful bits 0, or none. The
 main BTB, the shadow BTB, the on-path test and the history work as usual.
 
@@ -818,8 +822,8 @@ AXI reset alone
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low from that cycle on. At edge A+2 a held address or
   data is dropped and ``CTRL`` and ``TRIM`` return to 0x3 and 0x80.
-* The core keeps predicting, with ``predict_en`` and ``shadow_en`` at 1 and the
-  sensor trim at 0x80. The ``clk``-domain counters and ``STATUS`` are not
+* The core keeps predicting, with ``predict_en`` and ``shadow_en`` at 1,
+  ``base_only`` at 0 and the sensor trim at 0x80. The ``clk``-domain counters and ``STATUS`` are not
   affected, and ``axi_clk`` keeps running.
 * Let edge B be the first ``axi_clk`` edge that samples ``axi_rst_n`` high. The
   ``axi_clk`` cycle that edge B+1 begins is the first out of reset, and the

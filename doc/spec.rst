@@ -194,7 +194,7 @@ n+5      prediction at the ports
 =======  =======================================================================
 
 Per slot, the provider is the highest tagged table whose tag matches, else the
-base table. The alternate is the next lower matching table, else the base
+base table. With ``CTRL.base_only`` at 1 (release 1.2) no tag matches. The alternate is the next lower matching table, else the base
 table. The allocation candidate is the lowest table above the provider whose
 entry at that slot has useful bits 0, or none. A counter found in the shadow
 buffer for the same table, index and slot replaces the macro's counter.
@@ -533,7 +533,8 @@ Release 1.2 adds ``CTRL[3]``, ``base_only``, which makes every lookup miss in
 the four tagged tables while they go on training. Its cycles and the
 outcomes where it meets the barrier and the resets are in the interface
 document (Base-table mode). It is made in metal alone on the spare cells of
-the base (section Spare cells), so it has one register and a few gates.
+the base (section Spare cells), so it uses one spare flop and about 40 spare
+gates and buffers, 32 of them for the hit masks.
 
 * ``base_only`` is a flop in the AXI block on ``axi_clk``, written with the
   rest of ``CTRL`` from bit 3 of the held write data and cleared by the AXI
@@ -634,8 +635,11 @@ DFT
 * Every flop is an SDFH scan flop. The netlist's DFFHQN flops are swapped for
   SDFH flops of the same drive after the floorplan, so the die is sized from
   the scan netlist.
-* There are 16 chains of about 698 flops (11,164 in all), so one load takes
-  about 7.0 us at the 10 ns shift clock.
+* There are 16 chains of about 698 flops (11,164 in all in release 1.0), so
+  one load takes about 7.0 us at the 10 ns shift clock. Release 1.1 adds 11
+  flops to chains 7 and 15, and release 1.2 one to the AXI block's chain, so
+  those chains grow and may change the parity of their ``scan_out``. The scan
+  shift simulation traces the chains from each netlist, lengths included.
 * The chains are stitched by location after the first global placement. The
   walk takes the flops of one clock gate after another, each gate's flops in
   nearest-neighbour order and the gates in a serpentine over the die, with the
