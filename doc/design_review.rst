@@ -515,7 +515,10 @@ reset alone and both together around a write, lookups in flight at the
 write's edge, commits of lookups made before and after it, the enables at 0
 with ``base_only`` at 1, and read-back. The faults below are fixed in the
 specification and the interface document. The runs named are those of the
-release 1.2 bench, which keeps every run of release 1.1.
+release 1.2 bench, which keeps every run of release 1.1. Sign-off allows 12
+runs, so the new tests follow three of them in the same run: ``+test=axi
++then=base_only``, ``+test=reset_core +then=base_reset`` and ``+test=init
++then=barrier_meet``.
 
 .. list-table::
    :header-rows: 1
@@ -542,14 +545,14 @@ release 1.2 bench, which keeps every run of release 1.1.
      - low
      - ``CTRL[31:4]`` reads 0 and ignores writes, as ``CTRL[31:3]`` did in
        release 1.1. A write of 1 to bit 3 that reads back 1 detects the mode.
-     - ``+test=base_only``
+     - ``+then=base_only``
    * - M-3
      - With ``shadow_en`` cleared and ``base_only`` set in one write, the base
        counter of the lookup whose n+2 is the write's cycle had two readings.
      - low
      - The counter comes from the shadow buffer where the search in n+2
        found it, with ``shadow_en`` as it stood in n+2.
-     - ``+test=base_only``
+     - ``+then=base_only``
    * - M-4
      - The lookup pipeline, the AXI reset and the scan chain counts were not
        updated for the new mode and flop, and one more flop in a chain flips
@@ -558,3 +561,16 @@ release 1.2 bench, which keeps every run of release 1.1.
      - Each section names the change. The scan shift simulation traces the
        chains and their lengths from each netlist.
      - scan shift simulation of the metal ECO
+
+Writing the release 1.2 bench found that ``STATUS.init_busy`` in the clear
+cycle of a barrier requested during the initialisation pass cannot be seen
+at the ports. Nothing is outstanding in the pass, so the drain ends in r+2
+and the clear falls in r+3, which no read samples. The interface now says
+so, and ``+then=barrier_meet`` reads the drain (r+2) and the first refill
+cycle (r+4) instead, with a clear cycle of a request made outside the pass.
+It also found that the interface's "1 only for a request made during the
+initialisation pass" did not cover a request in the last cycle of the pass,
+whose drain follows the pass and reads 0. The text now ties the clear cycle
+to the last cycle of the drain. ``+test=reset_axi`` misses its own case (an
+AXI reset in a drain) on seeds 4 and 8 of the 1.2 bench and seed 20 of the
+1.1 bench. The released seed passes, and the run is left as released.

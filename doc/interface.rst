@@ -702,9 +702,13 @@ edge ending d, one edge before the clear. ``pred_*`` outputs read 0 after the
 clear until the next prediction.
 
 In the clear cycle ``STATUS`` reads ``barrier_busy`` 1, ``core_reset`` 0,
-``init_busy`` as in the drain (1 only for a request made during the
-initialisation pass), and the outstanding and shadow counts that the drain
-left. In
+``init_busy`` as in the last cycle of the drain (1 only when the
+initialisation pass was still running in cycle d), and the outstanding and
+shadow counts that the drain left. For a request made during the pass, d is
+r+2 and the clear falls in r+3, a cycle that no read samples, since reads
+sample the cycles that end with an ``axi_clk`` edge (r, r+2, r+4 and so on).
+A request in the last cycle of the pass has a drain after the pass and reads
+``init_busy`` 0 there. In
 the refill it reads ``barrier_busy`` 1, ``init_busy`` 1 and zero counts.
 ``STATUS.core_reset`` follows the core reset alone.
 
