@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/bench.mk
 include tools/eco.mk
+include tools/spares.mk
 include tools/metal.mk
 include checks/checks.mk
 
@@ -19,11 +20,13 @@ include checks/checks.mk
 # the pin plan, the GDS against the routed DEF, the netlist with each corner's
 # SPEF in the timer, and each corner's Liberty model against the port budgets.
 # A read-back keeps its whole log and leaves a record only when it passes.
-# Release 1.1 hands off the ECO's database.
-ECO_VIEWS = VIEW_ODB=$(ECO_FINAL) VIEW_GDS=$(ECO_RESULTS)/6_final.gds VIEW_NETLIST=$(ECO_LAYOUT_DIR)/bpu_final.v \
-  VIEW_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def
-views: eco-layout
-	$(MAKE) --no-print-directory layout-views views-readback $(ECO_VIEWS)
+# Release 1.2 hands off the metal ECO's database, with the list of its spare
+# cells.
+METAL_VIEWS = VIEW_ODB=$(METAL_FINAL) VIEW_GDS=$(METAL_RESULTS)/6_final.gds VIEW_NETLIST=$(METAL_LAYOUT_DIR)/bpu_final.v \
+  VIEW_DEF=$(METAL_DEF)
+views: metal-layout
+	$(MAKE) --no-print-directory layout-views views-readback $(METAL_VIEWS)
+	$(MAKE) --no-print-directory spares-list SPARE_LIST_DEF=$(METAL_DEF) SPARE_LIST_CSV=$(HANDOFF_DIR)/spares.csv
 
 READBACK_DIR = $(HANDOFF_DIR)/readback
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -69,10 +72,11 @@ views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
 
 # The whole sign-off, from a clean build to GDS: release 1.0 is rebuilt and
 # signed off with the release bars, then the ECO of release 1.1 is applied to
-# its database and signed off with its own configuration. Each is followed by
-# the project's own checks of what the sign-off does not measure, and the
-# views of release 1.1 are built and read back. Every step runs, and the
-# target fails if any of them failed.
+# its database, the spare cells of release 1.2 to that of 1.1, and the metal
+# ECO of release 1.2 to the spares base, each signed off with its own
+# configuration. Each is followed by the project's own checks of what the
+# sign-off does not measure, and the views of release 1.2 are built and read
+# back. Every step runs, and the target fails if any of them failed.
 SIGNOFF_ARGS ?= --release
 ECO_SIGNOFF_CONFIG = signoff/bpu_eco.toml
 ECO_CHECKS = CHECK_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_eco \
@@ -80,6 +84,17 @@ ECO_CHECKS = CHECK_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def CHECK_SIGNOFF=$(PROJECT_D
 ECO_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/eco XCHECK_DESIGN=$(ECO_DESIGN) XCHECK_SRC=build/eco/src/
 ECO_SCAN = SCAN_STAGE=eco SCAN_ODB=$(ECO_FINAL)
 ECO_BENCH = BENCH_DESIGN=$(ECO_DESIGN) BENCH_RTL_DIR=$(ECO_SRC)/rtl BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/eco
+SPARES_SIGNOFF_CONFIG = signoff/bpu_spares.toml
+SPARES_CHECKS = CHECK_DEF=$(SPARES_DEF) CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_spares \
+  CHECK_LOGS=$(PROJECT_DIR)/build/checks/spares
+SPARES_SCAN = SCAN_STAGE=spares SCAN_ODB=$(SPARES_FINAL)
+METAL_SIGNOFF_CONFIG = signoff/bpu_metal.toml
+METAL_CHECKS = CHECK_DEF=$(METAL_DEF) CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_metal \
+  CHECK_LOGS=$(PROJECT_DIR)/build/checks/metal
+METAL_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/metal XCHECK_DESIGN=$(METAL_DESIGN) XCHECK_SRC=build/metal/src/
+METAL_SCAN = SCAN_STAGE=metal SCAN_ODB=$(METAL_FINAL)
+METAL_BENCH = BENCH_DESIGN=$(METAL_DESIGN) BENCH_RTL_DIR=$(METAL_SRC)/rtl \
+  BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/metal
 signoff: clean
 	$(MAKE) final
 	@failed=""; \
@@ -92,9 +107,24 @@ signoff: clean
 	echo "== release 1.1"; \
 	$(MAKE) --no-print-directory eco-src eco-layout eco-synth || failed="$$failed eco"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
-	for step in "targets $(ECO_CHECKS)" "xcheck $(ECO_XCHECK)" "scan-sim $(ECO_SCAN)" "bench-assert $(ECO_BENCH)" views; do \
+	for step in "targets $(ECO_CHECKS)" "xcheck $(ECO_XCHECK)" "scan-sim $(ECO_SCAN)" "bench-assert $(ECO_BENCH)"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-eco"; \
+	done; \
+	echo "== release 1.2, spares base"; \
+	$(MAKE) --no-print-directory spares-layout || failed="$$failed spares"; \
+	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-spares"; \
+	for step in "targets $(SPARES_CHECKS)" spares-check "scan-sim $(SPARES_SCAN)"; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-spares"; \
+	done; \
+	echo "== release 1.2, metal ECO"; \
+	$(MAKE) --no-print-directory metal-src metal-layout metal-synth || failed="$$failed metal"; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-metal"; \
+	for step in "targets $(METAL_CHECKS)" metal-layers "xcheck $(METAL_XCHECK)" "scan-sim $(METAL_SCAN)" \
+	  "bench-assert $(METAL_BENCH)" views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-metal"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
@@ -113,10 +143,14 @@ bench:
 bench-eco: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bpu_eco_bench
 
+# the patched copy of release 1.2, in a folder of its own
+bench-metal: metal-src
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bpu_metal_bench
+
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; passed=0; count=0; \
-	for step in bench bench-eco bench-assert xcheck synth place equiv-place early layout-check scan-sim; do \
+	for step in bench bench-eco bench-metal bench-assert xcheck synth place equiv-place early layout-check scan-sim; do \
 	  echo "== $$step"; \
 	  count=$$((count + 1)); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
@@ -127,4 +161,4 @@ ci:
 
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
-	  build/bench_assert build/eco
+	  build/bench_assert build/eco build/spares build/metal

@@ -50,6 +50,16 @@ dict for {name pin} $sinks {
   } else {
     continue
   }
+  # Spare flops have their clock pin tied low and are no sinks of the tree.
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if { [string match TIE* [get_property [$driver instance] ref_name]] } {
+      set tied 1
+    }
+  }
+  if { $tied } {
+    continue
+  }
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if { [lsearch -exact $clocks axi_clk] >= 0 } {
     set domain axi_clk

@@ -526,6 +526,160 @@ AXI block's and the divider's loads kept on the core reset, and the
 into an existing chain. The ECO record lists each edit with its reason.
 
 
+Spare cells
+-----------
+
+Release 1.2 places groups of spare cells in the base of the routed block, so
+that later fixes, the base-table mode first, can be made in metal alone. The
+spares are an ECO on the routed database of release 1.1. They take free sites
+while every released cell is locked, their inputs are tied low and their
+outputs are left open, so the function, the placement and the clock tree stay
+as released.
+
+Group mix
+~~~~~~~~~
+
+Every group holds 20 RVT cells, the 19 spares below and one more TIELOx1 that
+ties the inputs of the group.
+
+============  =====  ===============================================================
+cell          count  use in a fix
+============  =====  ===============================================================
+NAND2xp5      2      two-input logic, and AND or OR with an inverter
+NOR2xp33      2      two-input logic of the other polarity
+INVx1         1      polarity, and the select inverter of the multiplexer
+INVx4         1      polarity with drive for a long wire or several loads
+BUFx2         1      a new branch of a signal
+BUFx4         1      a longer branch, or a slew repaired where a fix adds load
+AO21x1        2      an AND with an OR term (with B low it masks a signal)
+OA21x2        2      an OR ahead of an AND (with A2 low it is an AND of A1 and B)
+AO22x1        1      a 2:1 multiplexer with INVx1 on the select, since the kit has
+                     no multiplexer cell
+XOR2xp5       1      a conditional inversion, a compare or a parity bit
+HB1xp67       2      hold delay on a path that a fix has made shorter
+SDFHx1        1      a new state bit, stitched into a scan chain when used
+TIEHIx1       1      a constant 1
+TIELOx1       1      a constant 0
+============  =====  ===============================================================
+
+NAND2, NOR2, AO21 and OA21 are the group's eight two-input AND-capable gates.
+The flow keeps the weak ``xp`` cells out of synthesis and repair, but a spare
+is placed by name and drives only the short wire of a fix within its group's
+reach.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+The distance from a cell to a group is taken from the cell's centre to the
+nearest point of the group's bounding box. Every placed standard cell must lie
+within 25 um of a whole group, that is a group with exactly the mix whose
+inputs are all on its own tie net.
+
+The base grid has 5 columns and 4 rows. Columns are 37.8 um (700 sites) apart,
+the first 24 um inside the core's west edge, so that the outer columns fall
+into the west and east channels. Rows are 29.97 um (111 rows) apart, the first
+15 um above the core's south edge. In a grid of pitch a by b the point farthest
+from every anchor is the centre of a grid cell, half a diagonal away, which is
+24.1 um here. The group's own bounding box (2 to 4 um) brings the distance to
+its edge to about 23 um, and that leaves about 2 um for a group to move to free
+sites. Six columns at 32.4 um would leave 3 um more but take four more groups.
+No grid point falls on a macro or in a keep-out.
+
+With the extra groups below the block holds 29 groups of 20 cells, 580 cells
+in all (551 spares and 29 tie cells), which is 1.08% of the 53,556 placed cells
+of release 1.1.
+
+Extra groups
+~~~~~~~~~~~~
+
+The base-table mode masks the 32 tag hits (four tables, eight slots) and needs
+a two-input AND-capable gate within 20 um of each hit. A hit is found by query
+as the first gate whose fan-in holds all nine bits of one table's compare-stage
+tag register (``u_lookup_compare.compare_tage_tag``). Hits closer than 20 um to
+each other form a cluster, and each cluster gets one group for every eight
+hits, at the centroid of its hits. The 32 hits lie in six clusters of three to
+eight, three in the west channel and three along the core's west edge, so six
+groups with 48 AND-capable gates are added there. They leave the grid's
+groups free for other fixes.
+
+The control logic gets one more group each, at the centroid of its registers:
+
+* the AXI block and the clock divider (``u_axi``, ``u_clk_div``);
+* the ID table's control (its pointers, live and written bits, flush stage and
+  ready register), while the per-ID records are storage spread over the north
+  half and are left to the grid;
+* the barrier (``u_barrier`` and its gates of release 1.1).
+
+Each of these lies within 3 to 11 um of a grid or tag-compare group, which
+doubles the spares there.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+After the fill is removed, the cells of a group start at its anchor, and
+detailed placement gives each the nearest free site while every released cell
+is locked. The rows in the 2 um halo of each macro are cut and the sensor's 2 um
+ring is a placement blockage, so no spare lands there. The longer side of a
+group's bounding box must not exceed 6 um. The fill is placed again
+afterwards, the supplies are connected, and the router routes the 29 tie nets
+and moves what else it must.
+
+Every input of a group, the flop's clock, data, scan input and scan enable
+among them, is on one net driven by the group's tie cell, and every output
+but the tie cell's is open. The inputs are tied low because the flop's scan
+enable must be low, because one value lets one tie cell serve all 36 inputs
+of the group, and because no spare output then toggles. No spare is on a
+scan chain.
+
+The spare flops have their clock pins tied low rather than hung on the clock
+tree. The released tree then keeps its cells, places and sinks, and the flops
+draw no clock power. Sign-off's frozen check counts every cell with a clock
+pin as a sink, so the 29 spare flops are its only exceptions. A fix that uses
+a flop joins its clock pin to the nearest leaf net of ``clk`` or ``axi_clk``,
+its scan enable to a ``scan_en`` leaf and its scan input and output into a
+chain of the same domain, and checks the skew at that leaf.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal fix takes the nearest unused spare of the kind it needs, cuts its
+inputs off the tie net, connects them and its output to the nets of the fix,
+and routes only those nets. The tie cell and the rest of the tie net stay for
+the group's other spares. The base-table mode takes the spare flop beside the
+AXI block and about 32 AND-capable gates and a few buffers beside the hits.
+
+The hand-off includes a spare-cell list written from the final DEF, with one
+line for each spare (the tie cells are not listed): instance, cell, lower left
+corner in um, group, and whether it is used. A spare counts as used once an
+input has left its tie net or an output drives a net.
+
+Results
+~~~~~~~
+
+=====================================================  =============================
+quantity                                               value
+=====================================================  =============================
+groups                                                 29 (20 grid, 6 tag compare,
+                                                       3 control)
+cells                                                  580, 1.08% of placed cells
+farthest placed cell from a whole group                22.41 um (at most 25)
+longest side of a group                                4.27 um (at most 6)
+tag hits with their own AND-capable spare in 20 um     32 of 32
+released cells moved                                   0
+cells added, as sign-off counts them                   522 (bound 540)
+nets rerouted                                          60 (bound 91)
+setup at SS, hold at FF                                +23.2 ps, +13.7 ps
+=====================================================  =============================
+
+Sign-off counts only cells that connect something, so the two free tie cells
+of each group are not among the cells added. The nets rerouted are the 29 tie
+nets and 31 released signal nets beside the new cells, none of them a clock
+net. Setup and hold are those of release 1.1 to the tenth of a picosecond.
+The figures come from the project's plan check and from sign-off's frozen,
+placement, routing and timing groups on this database; the full sign-off is
+still to run.
+
+
 Base-table mode (release 1.2)
 -----------------------------
 

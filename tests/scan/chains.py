@@ -216,6 +216,12 @@ class Design:
         return ("loop", net, None), parity, passed
 
 
+def tied_clock(design, name):
+    """A spare flop has its clock pin on a tie cell and belongs to no chain."""
+    (kind, root, _), _, _ = design.through_buffers(design.pin(name, "CLK"))
+    return kind == "cell" and design.cell(root).startswith("TIE")
+
+
 # CHAINS
 
 def trace_chain(design, index, errors):
@@ -303,7 +309,7 @@ def main():
         reached.append(elements)
 
     # every flop on exactly one chain
-    flops = {name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)}
+    flops = {name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell) and not tied_clock(design, name)}
     latches = {name for name, (cell, _) in netlist.instances.items() if LATCH.match(cell)}
     on_chain = defaultdict(list)
     for index, elements in enumerate(reached):
