@@ -58,3 +58,63 @@ $(METAL_EQUIV_DIR)/synth.proved: $(METAL_SYNTH_NETLIST)
 	$(call metal_reference,$(METAL_EQUIV_DIR)/synth/in/ref.v,)
 	$(call equiv_job,$(METAL_EQUIV_DIR)/synth)
 	touch $@
+
+# THE METAL ECO ON THE SPARES BASE
+# It starts from a copy of the spares base's final database. The edits use
+# spare cells alone, and only the nets they touch are routed again, below M5,
+# in scratch sessions of the router; the report, GDS, DEF and netlist follow
+# as for the release.
+METAL_LAYOUT_DIR = $(METAL_DIR)/layout
+METAL_RESULTS = $(METAL_LAYOUT_DIR)/results/asap7/bpu/metal
+METAL_LOGS = $(METAL_LAYOUT_DIR)/logs/asap7/bpu/metal
+METAL_REPORTS = $(METAL_LAYOUT_DIR)/reports/asap7/bpu/metal
+METAL_START = 5_9_spares
+METAL_EDITS = $(METAL_LAYOUT_DIR)/metal_edits.txt
+METAL_CHANGED = $(METAL_LAYOUT_DIR)/metal_changed.txt
+METAL_DEF = $(METAL_LAYOUT_DIR)/bpu_final.def
+METAL_FINAL = $(METAL_RESULTS)/6_final.odb
+
+METAL_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(METAL_LAYOUT_DIR) \
+  FLOW_VARIANT=metal \
+  OPENROAD_EXE=$(LAYOUT_TOOL) \
+  NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_NETLIST_FILES=$(ECO_SYNTH_NETLIST) \
+  SDC_FILE=$(LAYOUT_SDC) \
+  BPU_SDC_FILE=$(LAYOUT_SDC) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  -o $(METAL_RESULTS)/1_2_yosys.v -o $(METAL_RESULTS)/1_2_yosys.sdc
+
+.PHONY: metal-layout metal-layers
+
+METAL_STAMP = $(METAL_DIR)/stamps/layout
+$(call content_stamp,$(METAL_STAMP),eco/metal.tcl eco/metal_route.tcl flow/final_report.tcl,$(METAL_FINAL))
+
+metal-layout: $(METAL_FINAL)
+
+$(METAL_FINAL): $(SPARES_FINAL) $(METAL_STAMP)
+	$(call stamp_ran,$(METAL_STAMP))
+	rm -rf $(METAL_LAYOUT_DIR)
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
+	cp $(SPARES_RESULTS)/6_final.odb $(METAL_RESULTS)/$(METAL_START).odb
+	cp $(SPARES_RESULTS)/6_final.sdc $(METAL_RESULTS)/$(METAL_START).sdc
+	cp $(SPARES_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	touch $(METAL_RESULTS)/1_2_yosys.v $(METAL_RESULTS)/1_2_yosys.sdc
+	METAL_START=$(METAL_START) METAL_EDITS=$(METAL_EDITS) METAL_CHANGED=$(METAL_CHANGED) \
+	  METAL_ROUTE=$(PROJECT_DIR)/eco/metal_route.tcl METAL_ROUTE_WORK=$(METAL_LAYOUT_DIR)/route \
+	  $(METAL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal.tcl RUN_LOG_NAME_STEM=5_9_metal > $(METAL_LOGS)/metal.log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(METAL_LOGS)/metal.log | head; exit 1; }
+	grep -E 'spares used|nets touched|nets by routing status' $(METAL_EDITS)
+	$(METAL_ORFS) do-6_final.sdc do-6_report
+	$(METAL_ORFS) do-gds
+	cd $(METAL_LAYOUT_DIR) && LAYOUT_ODB=$(METAL_FINAL) LAYOUT_DEF_OUT=$(METAL_DEF) \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_DEF) > $(METAL_LOGS)/def_final.log 2>&1
+	cd $(METAL_LAYOUT_DIR) && LAYOUT_ODB=$(METAL_FINAL) LAYOUT_VERILOG=$(METAL_LAYOUT_DIR)/bpu_final.v \
+	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/tools/layout_netlist.tcl > $(METAL_LOGS)/netlist_final.log 2>&1
+
+# Every layer at and above M5 and every unchanged net keeps its wiring.
+metal-layers: $(METAL_FINAL)
+	python3 $(PROJECT_DIR)/eco/compare_layers.py $(SPARES_DEF) $(METAL_DEF) --changed $(METAL_CHANGED) \
+	  --lef $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef > $(METAL_LAYOUT_DIR)/layers.txt 2>&1; status=$$?; \
+	  tail -12 $(METAL_LAYOUT_DIR)/layers.txt; exit $$status
