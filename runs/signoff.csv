@@ -31,3 +31,20 @@ bpu_eco,setup_slack_ns,0.023173
 bpu_eco,synth_cells,44650
 bpu_eco,timed_endpoints,60368
 bpu_eco,wire_length_um,562902
+bpu_spares,bench_cycles,6133
+bpu_spares,bench_lookup_rate_pct,100
+bpu_spares,bench_power_window_end_ns,1593.48
+bpu_spares,bench_power_window_start_ns,182.28
+bpu_spares,cell_area_um2,8633.07
+bpu_spares,core_area_um2,23370.1
+bpu_spares,die_area_um2,24748.1
+bpu_spares,excepted_endpoints,16
+bpu_spares,exceptions,8
+bpu_spares,hold_slack_ns,0.013706
+bpu_spares,max_delays_ns,1.347
+bpu_spares,period_ns,1.176
+bpu_spares,power_mw,124.53
+bpu_spares,setup_slack_ns,0.02321
+bpu_spares,synth_cells,44650
+bpu_spares,timed_endpoints,60368
+bpu_spares,wire_length_um,563147
