@@ -31,6 +31,23 @@ bpu_eco,setup_slack_ns,0.023173
 bpu_eco,synth_cells,44650
 bpu_eco,timed_endpoints,60368
 bpu_eco,wire_length_um,562902
+bpu_metal,bench_cycles,6133
+bpu_metal,bench_lookup_rate_pct,100
+bpu_metal,bench_power_window_end_ns,1593.48
+bpu_metal,bench_power_window_start_ns,182.28
+bpu_metal,cell_area_um2,8633.07
+bpu_metal,core_area_um2,23370.1
+bpu_metal,die_area_um2,24748.1
+bpu_metal,excepted_endpoints,16
+bpu_metal,exceptions,8
+bpu_metal,hold_slack_ns,0.013706
+bpu_metal,max_delays_ns,1.347
+bpu_metal,period_ns,1.176
+bpu_metal,power_mw,124.537
+bpu_metal,setup_slack_ns,0.039679
+bpu_metal,synth_cells,44773
+bpu_metal,timed_endpoints,60373
+bpu_metal,wire_length_um,564607
 bpu_spares,bench_cycles,6133
 bpu_spares,bench_lookup_rate_pct,100
 bpu_spares,bench_power_window_end_ns,1593.48

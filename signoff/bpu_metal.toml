@@ -30,7 +30,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_REROUTED_BOUND
+# Measured 170: the 101 nets whose pins the edits change, and 69 held nets
+# beside the used spares that were freed for pin access or moved for room,
+# each of at most six pins. The bound allows half as many again of the
+# latter, 101 + 1.5 x 69.
+[[goal]]
+figure = "nets_rerouted"
+max = 205
 
 # MODES
 
