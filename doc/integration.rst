@@ -279,6 +279,82 @@ Power
   and are estimates.
 
 
+Base-table mode and spare cells (release 1.2)
+---------------------------------------------
+
+Release 1.2 puts 29 groups of spare cells into the base of the routed block
+and then makes its first change in metal alone on them. The pins, outline,
+floorplan, power grid, every cell's place and the wiring from M5 up are those
+of the spares base, so only the masks of M1 to M4 and the vias V1 to V3
+change against it (``runs/metal_eco.rst``).
+
+Software reads ``CTRL[3]`` (``base_only``, offset 0x004, byte lane 0) back as
+written and 0 after an AXI reset. At 1 every lookup misses in the four
+tagged tables and predicts from the base table, while commits go on training
+every table. A write of ``CTRL`` writes bits [3:0] together, so a driver
+changes one field by read-modify-write. ``CTRL[31:4]`` reads 0, and a write of
+1 to bit 3 that reads back 1 tells the driver that the mode is present.
+
+Spare cells for a later fix:
+
+* ``make views`` writes ``spares.csv`` beside the other views, one line a
+  spare (instance, cell, lower left corner in um, group, used). Release 1.2's
+  change uses 48 of the 551 spares and marks two more as shut in. Each group
+  holds two NAND2, two NOR2, INVx1 and INVx4, BUFx2 and BUFx4, two AO21, two
+  OA21, an AO22, an XOR2, two HB1 hold buffers, an SDFHx1 scan flop and a
+  free TIEHI and TIELO, all RVT. Every placed cell lies within 25 um of a
+  whole group.
+* Take the nearest unused spare of the kind needed. Move only the inputs the
+  fix uses off the group's tie net, connect the output, and leave the other
+  inputs on the tie net (an AO21 with B low or an OA21 with A2 low is an
+  AND2). An OA21 with both A inputs on one net needs a jumper beside B, which
+  the router could not fit.
+* A spare flop has its clock pin on the tie net. A fix joins it to the
+  nearest leaf of its own clock (the siblings of a flop of that domain, not
+  every flop of a module), its scan enable to that leaf's scan enable, and
+  its scan input and output into the chain between two flops of the same
+  leaf. It is then a new sink of the tree, to be listed as such.
+* Route the fix with the procedures of ``eco/metal_route.tcl``: every net
+  that the fix does not touch is held, the touched nets are routed on M2 to
+  M4, nets with wire on M5 and above keep it, and the held nets over a moved
+  spare pin are freed for pin access. Compare the layers with
+  ``eco/compare_layers.py``.
+* Tie a cell taken out of a path to a group's tie net rather than a free tie
+  cell, which sign-off counts as an added cell.
+
+Figures that moved with release 1.2, from the sign-off runs of each database
+(``runs/spares_base.rst``, ``runs/metal_eco.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - spares base
+     - metal ECO
+   * - setup slack at SS, worst path
+     - +23.2 ps (``flush_valid``)
+     - +23.2 ps
+     - +39.7 ps (``commit_valid``)
+   * - ``flush_valid`` trunk, setup at SS and hold at FF
+     - +23.2 / +47.9 ps
+     - as 1.1
+     - +91.6 / +23.7 ps
+   * - placed cells
+     - 53,556
+     - 54,136 (580 spares and ties)
+     - 54,136
+   * - power over the window of steady traffic
+     - 124.530 mW
+     - 124.530 mW
+     - 124.537 mW
+
+Hold at FF, the clock trees, IR drop and the alert delay did not move
+beyond 0.1 ps or 0.01%. The hand-off views of ``make views`` are now those of
+the metal ECO's database.
+
+
 Hand-off views
 --------------
 
@@ -296,6 +372,7 @@ netlist            final Verilog netlist with the scan chains
 SPEF               parasitics extracted from the routed block, one a corner
 SDC                the block's constraints in ``func`` and ``shift``
 sensor             the sensor's own LEF and Liberty (SS, TT, FF), beside them
+spare cells        ``spares.csv``: every spare with its cell, place, group and use
 =================  ===========================================================
 
 The read-back of the release run, and again that of release 1.1 in its clean

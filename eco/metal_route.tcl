@@ -1238,8 +1238,8 @@ proc metal_route::route_nets { names args } {
     }
   }
 
-  # Keep mode, then reroute, then reroute together with the nets whose wire
-  # the violations name beside the net's own.
+  # Keep mode, then reroute, then twice reroute together with the nets whose
+  # wire the violations name beside the net's own.
   set stages [expr { [dict get $options -mode] == "keep" ? {keep reroute neighbours neighbours} : {reroute neighbours neighbours} }]
   set round 0
   foreach stage $stages {

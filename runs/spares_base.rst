@@ -10,10 +10,10 @@ release 1.1, so ``equiv`` compares the spares base's netlist with release
 1.1's synthesized netlist. The sign-off run with ``--record`` on this
 database ended::
 
-  PASS  equiv        6 of 6 items passed
-  PASS  frozen       17 of 17 items passed
+  PASS  frozen       7 of 7 items passed, 194 s
           note: clock_tree: frozen.except allows 29 changes
-  PASS  goals        4 of 4 items passed
+  PASS  equiv        6 of 6 items passed, 265 s
+  PASS  goals        5 of 5 items passed, 0 s
   SIGNOFF PASS bpu_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 with ``cells_added 522 (at most 540)``, ``cells_moved 0 (at most 0)`` and
