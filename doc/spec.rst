@@ -700,11 +700,16 @@ gates and buffers, 32 of them for the hit masks.
   into the compare logic is timed as one ``clk`` period, like the other
   ``CTRL`` fields.
 
-At gate level the change is: one spare scan flop on the nearest ``axi_clk``
-leaf, stitched into the AXI block's scan chain, its next-state gates from the
-``CTRL`` write decode, the read-back term of ``s_axi_rdata[3]``, and one
-spare gate on each hit, fed by a small buffer tree of ``base_only``. The ECO
-record lists each edit with its reason.
+At gate level the change takes 48 spares: one scan flop on the nearest
+``axi_clk`` leaf, stitched into the AXI block's part of chain 15, an AO22 and
+a NOR2 for its next state from the ``CTRL`` write decode, a NOR2 and an AO21
+for the read-back term of ``s_axi_rdata[3]``, one AO21 or OA21 on each of the
+32 hits, and a BUFx4 trunk with a BUFx2 in each of the ten groups that hold
+masks. Each hit is an AND of partial compares, each read by that AND gate
+alone, so the mask goes on the partial compare of the fewest tag bits. The
+same change takes the two hold buffers of the ``flush_valid`` trunk out of the
+path: the split takes the trunk directly and the buffers' inputs go to a
+group's tie net. The ECO record lists each edit with its reason.
 
 
 Clocking

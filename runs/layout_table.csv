@@ -32,3 +32,5 @@ signoff_r4_record,44686,sign-off (layout r21 rebuilt),+24.8,0,+39.7,+13.7,2,0,23
 release_1_0,44686,clean rebuild and sign-off --release,+24.8,0,+39.7,+13.7,2,0,23370,53467,53.96,release_1_0.rst
 eco_r1_barrier,44650,ECO on the release database (GDS),+23.2,0,+39.7,+13.7,,0,23370,53556,53.96,eco_r1_barrier.rst
 release_1_1,44650,clean rebuild of 1.0 then the ECO and sign-off --release of both (dece0ea),+23.2,0,+39.7,+13.7,,0,23370,53556,53.96,release_1_1.rst
+spares_base,44650,spare cells on the release 1.1 database (GDS),+23.2,0,+39.8,+13.7,,0,23370,54136,53.96,spares_base.rst
+metal_eco,44773,metal ECO on the spares base (GDS),+39.7,0,+39.8,+13.7,,0,23370,54136,53.96,metal_eco.rst
