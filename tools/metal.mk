@@ -89,7 +89,7 @@ METAL_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 .PHONY: metal-layout metal-layers
 
 METAL_STAMP = $(METAL_DIR)/stamps/layout
-$(call content_stamp,$(METAL_STAMP),eco/metal.tcl eco/metal_route.tcl flow/final_report.tcl,$(METAL_FINAL))
+$(call content_stamp,$(METAL_STAMP),eco/metal.tcl eco/metal_route.tcl eco/tag_hits.tcl flow/final_report.tcl,$(METAL_FINAL))
 
 metal-layout: $(METAL_FINAL)
 

@@ -31,7 +31,7 @@ SPARES_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/M
 # flow's final report and GDS of the variant.
 SPARES_FINAL = $(SPARES_RESULTS)/6_final.odb
 SPARES_STAMP = $(SPARES_DIR)/stamps/layout
-$(call content_stamp,$(SPARES_STAMP),eco/spares.tcl flow/final_report.tcl,$(SPARES_FINAL))
+$(call content_stamp,$(SPARES_STAMP),eco/spares.tcl eco/tag_hits.tcl flow/final_report.tcl,$(SPARES_FINAL))
 
 spares-layout: $(SPARES_FINAL)
 
