@@ -21,10 +21,6 @@ proc is_tie { inst } {
   return [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]
 }
 
-proc is_clocked { inst } {
-  set master [$inst getMaster]
-  return [expr { [$master getType] == "BLOCK" || [regexp {^(DFF|SDF|DLL|ICG|DHL)} [$master getName]] }]
-}
 
 # EDIT LIST
 set listed {}
@@ -300,75 +296,10 @@ if { $far > 0 } {
 # Hits are the first gates whose fan-in holds all nine bits of one table's
 # compare-stage tag register. Each must get its own two-input AND-capable
 # spare within reach.
-set tag_mask {}
-set wave {}
-foreach inst [$block getInsts] {
-  if { [regexp {^u_lookup_compare\.compare_tage_tag\\\[(\d+)\\\]} [$inst getName] -> bit] } {
-    set net [[$inst findITerm QN] getNet]
-    dict set tag_mask [$net getName] [expr { 1 << $bit }]
-    lappend wave $net
-  }
-}
-proc net_mask { net } {
-  if { $net == "NULL" || ![dict exists $::tag_mask [$net getName]] } {
-    return 0
-  }
-  return [dict get $::tag_mask [$net getName]]
-}
-set reached {}
-for { set depth 0 } { $depth < 12 && $wave != {} } { incr depth } {
-  set loads {}
-  foreach net $wave {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && ![is_clocked [$iterm getInst]] } {
-        dict set loads [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  set wave {}
-  dict for {name inst} $loads {
-    dict set reached $name $inst
-    set mask 0
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set mask [expr { $mask | [net_mask [$iterm getNet]] }]
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net != "NULL" && ([net_mask $net] | $mask) != [net_mask $net] } {
-        dict set tag_mask [$net getName] [expr { [net_mask $net] | $mask }]
-        lappend wave $net
-      }
-    }
-  }
-}
+source [file join [file dirname [file dirname [file normalize [info script]]]] eco tag_hits.tcl]
 set hits {}
-dict for {name inst} $reached {
-  set output 0
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set output [expr { $output | [net_mask [$iterm getNet]] }]
-    } elseif { [$iterm isInputSignal] } {
-      lappend inputs [net_mask [$iterm getNet]]
-    }
-  }
-  for { set table 0 } { $table < 4 } { incr table } {
-    set full [expr { 0x1ff << (9 * $table) }]
-    if { ($output & $full) != $full } {
-      continue
-    }
-    set inner 0
-    foreach mask $inputs {
-      if { ($mask & $full) == $full } {
-        set inner 1
-      }
-    }
-    if { !$inner } {
-      lappend hits [centre $inst]
-    }
-  }
+foreach hit [tag_hits::find $block] {
+  lappend hits [centre [lindex $hit 1]]
 }
 
 set gates {}

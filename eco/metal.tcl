@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(METAL_START).odb $::env(METAL_START).sdc
 source $::env(METAL_ROUTE)
+source [file join [file dirname [file normalize [info script]]] tag_hits.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -322,58 +323,8 @@ reconnect $read_bit Y $read_bit_y
 reconnect $rdata_next A1 $read_bit_y
 
 # TAG HITS
-# A hit is the first gate whose fan-in holds all nine bits of one table's
-# compare-stage tag register. It is an AND of partial compares, each read by
-# that gate alone, so the partial compare with the fewest bits is masked.
-set tag_mask {}
-set wave {}
-foreach inst [$block getInsts] {
-  if { [regexp {^u_lookup_compare\.compare_tage_tag\\\[(\d+)\\\]} [$inst getName] -> bit] } {
-    set net [pin_net $inst QN]
-    dict set tag_mask [$net getName] [expr { 1 << $bit }]
-    lappend wave $net
-  }
-}
-if { [dict size $tag_mask] != 36 } {
-  utl::error FLW 971 "metal ECO: [dict size $tag_mask] compare-stage tag bits, not 36"
-}
-
-proc net_mask { net } {
-  if { $net == "NULL" || ![dict exists $::tag_mask [$net getName]] } {
-    return 0
-  }
-  return [dict get $::tag_mask [$net getName]]
-}
-
-set reached {}
-for { set depth 0 } { $depth < 12 && $wave != {} } { incr depth } {
-  set loads {}
-  foreach net $wave {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && ![is_clocked [$iterm getInst]] } {
-        dict set loads [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  set wave {}
-  dict for {name inst} $loads {
-    dict set reached $name $inst
-    set mask 0
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set mask [expr { $mask | [net_mask [$iterm getNet]] }]
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net != "NULL" && ([net_mask $net] | $mask) != [net_mask $net] } {
-        dict set tag_mask [$net getName] [expr { [net_mask $net] | $mask }]
-        lappend wave $net
-      }
-    }
-  }
-}
-
+# Each hit is an AND of partial compares, each read by that gate alone, so
+# the partial compare with the fewest bits is masked.
 proc bit_count { value } {
   set count 0
   while { $value } {
@@ -384,40 +335,25 @@ proc bit_count { value } {
 }
 
 set hits {}
-dict for {name inst} $reached {
+foreach hit [tag_hits::find $block] {
+  lassign $hit table inst
+  set full [expr { 0x1ff << (9 * ($table - 1)) }]
+  set best {}
   foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set output [net_mask [$iterm getNet]]
-    }
-  }
-  for { set table 0 } { $table < 4 } { incr table } {
-    set full [expr { 0x1ff << (9 * $table) }]
-    if { ($output & $full) != $full } {
+    if { ![$iterm isInputSignal] } {
       continue
     }
-    set inner 0
-    set best {}
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set mask [expr { [net_mask [$iterm getNet]] & $full }]
-      if { $mask == $full } {
-        set inner 1
-      }
-      if { $mask != 0 && [llength [[$iterm getNet] getITerms]] == 2
-           && ($best == {} || [bit_count $mask] < [lindex $best 1]) } {
-        set best [list [[$iterm getMTerm] getName] [bit_count $mask]]
-      }
-    }
-    if { !$inner } {
-      expect_master $inst AND*
-      if { $best == {} } {
-        utl::error FLW 972 "metal ECO: hit $name has no partial compare of its own"
-      }
-      lappend hits [list [expr { $table + 1 }] $inst [lindex $best 0]]
+    set mask [expr { [tag_hits::net_mask [$iterm getNet]] & $full }]
+    if { $mask != 0 && [llength [[$iterm getNet] getITerms]] == 2
+         && ($best == {} || [bit_count $mask] < [lindex $best 1]) } {
+      set best [list [[$iterm getMTerm] getName] [bit_count $mask]]
     }
   }
+  expect_master $inst AND*
+  if { $best == {} } {
+    utl::error FLW 972 "metal ECO: hit [$inst getName] has no partial compare of its own"
+  }
+  lappend hits [list $table $inst [lindex $best 0]]
 }
 if { [llength $hits] != 32 } {
   utl::error FLW 973 "metal ECO: [llength $hits] tag-compare hits, not 32"

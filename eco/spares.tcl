@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SPARES_START).odb $::env(SPARES_START).sdc
+source [file join [file dirname [file normalize [info script]]] tag_hits.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,85 +103,11 @@ for { set x [expr { [$core xMin] + round(24.0 * $dbu) }] } { $x < [$core xMax] }
 }
 
 # TAG-COMPARE HITS
-# A hit is the first gate whose fan-in holds all nine bits of one table's
-# compare-stage tag register. The registers' bit masks are carried forward
-# through the combinational cells to find it.
-set tag_mask {}
-set wave {}
-foreach inst [$block getInsts] {
-  if { [regexp {^u_lookup_compare\.compare_tage_tag\\\[(\d+)\\\]} [$inst getName] -> bit] } {
-    set net [[$inst findITerm QN] getNet]
-    dict set tag_mask [$net getName] [expr { 1 << $bit }]
-    lappend wave $net
-  }
-}
-if { [dict size $tag_mask] != 36 } {
-  utl::error FLW 991 "spares: [dict size $tag_mask] compare-stage tag bits, not 36"
-}
-
-proc net_mask { net } {
-  if { $net == "NULL" || ![dict exists $::tag_mask [$net getName]] } {
-    return 0
-  }
-  return [dict get $::tag_mask [$net getName]]
-}
-
-set reached {}
-for { set depth 0 } { $depth < 12 && $wave != {} } { incr depth } {
-  set loads {}
-  foreach net $wave {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && ![is_clocked [$iterm getInst]] } {
-        dict set loads [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  set wave {}
-  dict for {name inst} $loads {
-    dict set reached $name $inst
-    set mask 0
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set mask [expr { $mask | [net_mask [$iterm getNet]] }]
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net != "NULL" && ([net_mask $net] | $mask) != [net_mask $net] } {
-        dict set tag_mask [$net getName] [expr { [net_mask $net] | $mask }]
-        lappend wave $net
-      }
-    }
-  }
-}
-
 set hits {}
-dict for {name inst} $reached {
-  set output 0
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set output [expr { $output | [net_mask [$iterm getNet]] }]
-    } elseif { [$iterm isInputSignal] } {
-      lappend inputs [net_mask [$iterm getNet]]
-    }
-  }
-  for { set table 0 } { $table < 4 } { incr table } {
-    set full [expr { 0x1ff << (9 * $table) }]
-    if { ($output & $full) != $full } {
-      continue
-    }
-    set inner 0
-    foreach mask $inputs {
-      if { ($mask & $full) == $full } {
-        set inner 1
-      }
-    }
-    if { !$inner } {
-      lappend hits [centre $inst]
-      note "hit T[expr { $table + 1 }] $name [um [lindex [centre $inst] 0]] [um [lindex [centre $inst] 1]]"
-    }
-  }
+foreach hit [tag_hits::find $block] {
+  lassign $hit table inst
+  lappend hits [centre $inst]
+  note "hit T$table [$inst getName] [um [lindex [centre $inst] 0]] [um [lindex [centre $inst] 1]]"
 }
 if { [llength $hits] != 32 } {
   utl::error FLW 992 "spares: [llength $hits] tag-compare hits, not 32"
