@@ -124,7 +124,8 @@ compares the spares base's DEF with the ECO's net by net and layer by layer::
   compare: PASS
 
 The masks that changed are M1 to M4 and the vias V1 to V3 (shapes of 156
-to 198 nets on each). The spares base's front-end layers, M5 to M9 and V4 to
+to 198 nets on each), because the spares' pins are on M1 and every new or
+moved wire was routed on M2 to M4. The spares base's front-end layers, M5 to M9 and V4 to
 V8 are unchanged, and so is every net that the list does not name. Sign-off's
 wire lengths on M5, M6 and M7 are those of the spares base to the
 micrometre.

@@ -59,7 +59,7 @@ Results against release 1.1
 
 From the two sign-off runs (release 1.1 at dece0ea, the spares base with
 ``--record``), with the power of the same window of steady traffic
-(182.28 to 1593.48 ns of ``+test=workload``) at sign-off's power corner:
+(182.28 to 1593.48 ns of ``+test=workload``) at sign-off's power corner, TT:
 
 =================================  ==============  ==============
 figure                             release 1.1     spares base
