@@ -34,3 +34,4 @@ eco_r1_barrier,44650,ECO on the release database (GDS),+23.2,0,+39.7,+13.7,,0,23
 release_1_1,44650,clean rebuild of 1.0 then the ECO and sign-off --release of both (dece0ea),+23.2,0,+39.7,+13.7,,0,23370,53556,53.96,release_1_1.rst
 spares_base,44650,spare cells on the release 1.1 database (GDS),+23.2,0,+39.8,+13.7,,0,23370,54136,53.96,spares_base.rst
 metal_eco,44773,metal ECO on the spares base (GDS),+39.7,0,+39.8,+13.7,,0,23370,54136,53.96,metal_eco.rst
+release_1_2,44773,clean rebuild of 1.0 then 1.1 then the spares base and the metal ECO with sign-off --release of all four (8577442),+39.7,0,+39.8,+13.7,,0,23370,54136,53.96,release_1_2.rst

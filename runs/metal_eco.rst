@@ -134,7 +134,8 @@ Before and after
 ----------------
 
 From the sign-off runs of release 1.1, the spares base and the metal ECO,
-and the project's own checks on each database. Power is that of the same
+and the project's own checks on each database (insertion and skew in ps,
+from ``checks/clock_tree`` on the sign-off SPEF). Power is that of the same
 window of steady traffic (182.28 to 1593.48 ns of ``+test=workload``).
 
 =================================  ==============  ==============  ==============
@@ -142,9 +143,9 @@ figure                             release 1.1     spares base     metal ECO
 =================================  ==============  ==============  ==============
 setup at SS                        +23.2 ps        +23.2 ps        +39.7 ps
 hold at FF                         +13.7 ps        +13.7 ps        +13.7 ps
-SLVT share                         12.81%          SLVT_SPARES     SLVT_METAL
-insertion clk / axi_clk at SS      INS_ECO         INS_SPARES      INS_METAL
-skew clk / axi_clk at SS           SKEW_ECO        SKEW_SPARES     SKEW_METAL
+SLVT share                         12.81%          12.67%          12.67%
+insertion clk / axi_clk at SS      283.9 / 257.7   283.9 / 257.7   283.9 / 257.8
+skew clk / axi_clk at SS           51.4 / 2.9      51.4 / 2.9      51.4 / 2.9
 clock skew (sign-off)              47.5 ps         47.5 ps         47.5 ps
 IR drop                            0.90%           0.90%           0.90%
 leakage power                      2.31094 mW      2.31100 mW      2.31100 mW
