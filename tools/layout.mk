@@ -8,6 +8,7 @@ LAYOUT_DIR ?= $(PROJECT_DIR)/build/layout
 LAYOUT_NETLIST ?= $(PROJECT_DIR)/build/synth/bpu.synth.v
 LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 LAYOUT_CORES ?= 8
+LAYOUT_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
 LAYOUT_TOOL ?= $(shell command -v laypnr)
 PICTURE_TOOL ?= $(shell command -v openroad)
 
@@ -20,7 +21,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The flow's do- targets list their steps without ordering them, so the flow runs one job at a time.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_DIR) \
   OPENROAD_EXE=$(LAYOUT_TOOL) \
   NUM_CORES=$(LAYOUT_CORES) \
@@ -52,9 +53,11 @@ endef
 # the flow would take every hook as new and redo the earlier stages. Detailed routing has no hook of its
 # own. The flow's clean target of a stage removes its results first.
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
+# Another configuration of the flow (a speed grade) names its own settings and hooks in LAYOUT_EXTRA_INPUTS,
+# and any change to them starts it again from the floorplan.
 FLOORPLAN_INPUTS = $(LAYOUT_SDC) $(SENSOR_LEF) views/droop_sensor_ss.lib views/droop_sensor_ff.lib flow/config.mk \
-  $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl sensor.tcl pdn.tcl supply_pins.tcl)
-$(call content_stamp,$(LAYOUT_STAMPS)/netlist,$(LAYOUT_SDC) flow/config.mk,$(LAYOUT_RESULTS)/1_2_yosys.v)
+  $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl sensor.tcl pdn.tcl supply_pins.tcl) $(LAYOUT_EXTRA_INPUTS)
+$(call content_stamp,$(LAYOUT_STAMPS)/netlist,$(LAYOUT_SDC) flow/config.mk $(LAYOUT_EXTRA_INPUTS),$(LAYOUT_RESULTS)/1_2_yosys.v)
 $(call content_stamp,$(LAYOUT_STAMPS)/floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_DONT_USE))
 $(call content_stamp,$(LAYOUT_STAMPS)/place,$(addprefix flow/,io.tcl scan_stitch.tcl global_route.tcl),$(LAYOUT_RESULTS)/3_place.odb)
 $(call content_stamp,$(LAYOUT_STAMPS)/cts,$(addprefix flow/,cts.tcl post_cts.tcl),$(LAYOUT_RESULTS)/4_cts.odb)
