@@ -76,3 +76,17 @@ check-sensor-supply:
 
 check-utilization:
 	$(call run_check,utilization)
+
+# SHORTFALL
+# The routed database of CHECK_DEF with its sign-off SPEF, timed against the
+# SDC in SHORTFALL_SDC: the endpoints that fall short, by class. An analysis
+# for planning a faster grade, not one of the targets.
+SHORTFALL_SDC ?= $(CHECKS_ROOT)/constraints/950/func.sdc
+SHORTFALL_REPORT ?= $(CHECK_LOGS)/shortfall.rpt
+.PHONY: shortfall
+shortfall:
+	@mkdir -p $(dir $(SHORTFALL_REPORT))
+	cd $(CHECKS_ROOT) && $(CHECK_ENV) CHECK_SDC='$(SHORTFALL_SDC)' $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS) \
+	  $(CHECKS_DIR)/shortfall.tcl > $(SHORTFALL_REPORT) 2>&1; status=$$?; \
+	  grep -E '^(parasitics|SHORTFALL|tns|wns|DONE|Error)' $(SHORTFALL_REPORT); \
+	  [ $$status -eq 0 ] && grep -qx DONE $(SHORTFALL_REPORT)
