@@ -15,8 +15,8 @@ gds = "build/metal/layout/results/asap7/bpu/metal/6_final.gds"
 start = "build/spares/layout/bpu_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-except = ["spare_g*_flop_*"]
-reason = "the base_only register is a spare flop whose clock pin leaves its tie net for the nearest axi_clk leaf, so it becomes a new sink of the tree; the tree's cells, places and wires from M5 up stay as they are"
+except = ["spare_g01_flop_0"]
+reason = "the base_only register is the spare flop spare_g01_flop_0, whose clock pin leaves its tie net for the nearest axi_clk leaf, so it becomes a new sink of the tree; the tree's cells, places and wires from M5 up stay as they are"
 
 [[goal]]
 figure = "cells_added"
@@ -114,7 +114,7 @@ reason = "registers are word aligned, and every access is allowed whatever its p
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wstrb[1]", "s_axi_wstrb[2]"]
-reason = "no writable register field lies in these bits (CTRL 2:0, TRIM 7:0, STATUS 31)"
+reason = "no writable register field lies in these bits (CTRL 3:0, TRIM 7:0, STATUS 31)"
 
 # CROSSINGS
 
