@@ -1147,3 +1147,135 @@ the IDs that the flush leaves, and the lookup accepted in the next cycle takes
 change was reviewed before the RTL (design review, Review of the flush
 change). It touches ``bpu_id_table`` and the ID input of ``bpu_lookup_index``
 only.
+
+
+950 MHz grade (release 1.3)
+---------------------------
+
+Release 1.3 is a second speed grade of release 1.2's function, at 950 MHz
+(``clk`` 1.052 ns, ``axi_clk`` 2.104 ns, SS, 0.63 V, 100 C), in the same
+outline and with the same pins and pin order, so that chip integration can
+take either grade. Every mask is new: the grade's RTL is synthesized against
+its own SDC and laid out by the flow of release 1.0 with the grade's own
+settings. The latency stays five cycles, and throughput one lookup and one
+commit a cycle. The other targets are the specification's, with the grade's
+limits: the same uncertainty, port budgets as the same percentages of the
+period, IR drop 2% with 2.24 mW for each SRAM and 0.4 mW for the sensor,
+signals up to M7, and the die at most 24,800 um2.
+
+Stage budgets at 1,052 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed terms are those of the 850 MHz grade but the period, since the
+clock tree keeps its 350 ps insertion target and the flop and macro figures
+do not depend on the clock. Every stage loses the 124 ps of period.
+
+==========  =====================================================  =========  =========
+stage       path                                                   850 MHz    950 MHz
+==========  =====================================================  =========  =========
+n+1         accept and history registers to index registers        961        837
+n+2         index registers to macro read pins (estimate)          896        772
+n+2         index registers to shadow search results               961        837
+n+3         macro read data to per-slot result registers           876        752
+            (estimate)
+n+4         result registers to output, history and record         961        837
+c+1         commit register to write registers                     961        837
+c+2         write registers to macro write pins (estimate)         896        772
+e1, e2      execute registers through record read and key match    961        837
+==========  =====================================================  =========  =========
+
+Port budgets at 1,052 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+External delays are the same percentages of the period, and the inner terms
+are those of the port budgets above: 35 ps of uncertainty, 30 ps of register
+offset, 5% clock OCV of 350 ps (420 ps behind the divider), and setup (40 ps)
+or clock to QN (105 ps).
+
+==================  ========  ====  ==============  =========  =========
+interface           clock     %     external (ps)   left 850   left 950
+==================  ========  ====  ==============  =========  =========
+fetch in            clk       40    420.8           583        509
+fetch_ready, pred   clk       45    473.4           459        391
+exe in              clk       50    526.0           466        404
+commit, flush in    clk       55    578.6           407        351
+commit_ready        clk       55    578.6           342        286
+s_axi in            axi_clk   40    841.6           1285       1136
+s_axi out           axi_clk   40    841.6           1220       1071
+s_axi_phase         clk       40    420.8           518        444
+==================  ========  ====  ==============  =========  =========
+
+The commit and flush inputs keep the least room, 351 ps for a port buffer,
+the fanout tree of ``commit_valid`` and ``flush_valid`` to about 100 enables
+each, and the wire from the south edge.
+
+Release 1.2 at 1,052 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the first layout of the grade we timed release 1.2's routed database
+(its sign-off SPEF at SS) against the grade's SDC (``make shortfall`` on
+the metal ECO's DEF, ``shortfall_1_2``). Setup falls short at 26 endpoints,
+all of one class, and hold at none.
+
+=====================  ===================================  =========  =========
+class                  endpoints                            count      worst
+=====================  ===================================  =========  =========
+``commit_valid`` in    ``u_commit`` stage and metadata       26         -19.6 ps
+                       registers (enables)
+=====================  ===================================  =========  =========
+
+Every register-to-register stage and every other port stays met. Within
+60 ps of failing are the shadow BTB search into ``found_target`` (+4.0 ps),
+``flush_id`` into the ID table's ready register (+7.3 ps), the
+``s_axi_rdata`` read mux from the shadow-buffer valid bits (+9.4 ps on
+``axi_clk``), the retire bits of the shadow buffer (+16.6 ps) and the
+``flush_valid`` enables (+32 to +52 ps). The cause of each is the
+implementation at 1,176 ps, which repaired no path further than that clock
+needed: the ``commit_valid`` tree uses small RVT buffers, and the SLVT
+share was 12.7%. The plan is therefore no RTL change and no macro move. The
+grade's synthesis and every repair of the flow work against 1,052 ps, so
+that the enable trees of ``commit_valid`` and ``flush_valid`` are built for
+it, and the other near paths are sized and moved to LVT and SLVT within the
+25% share. The macros, the sensor and the pins stay where release 1.2 has
+them, because none of these paths ends at a macro or the sensor. An RTL
+change follows only where a placed timing report shows that a stage cannot
+close otherwise.
+
+Clock tree, SLVT share and cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in the 850 MHz grade, and its targets (350 ps, 420 ps
+behind the divider, 80 ps of skew) do not change with the period. The grade
+needs faster cells on the paths above. We expect an SLVT share of about 15
+to 20% of the cells, against the limit of 25%, and some 1,000 more cells
+than release 1.2's 54,136 placed cells, in the same core.
+
+Power and IR drop at 950 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock over the same cycles of traffic, and
+leakage does not. The bench runs at 1.052 ns for the grade.
+
+=========================  ===================  =================
+load                       850 MHz (1.2)        950 MHz (plan)
+=========================  ===================  =================
+one SRAM (IR budget)       2.0 mW               2.24 mW
+sensor                     0.4 mW               0.4 mW
+17 SRAMs                   34 mW                38.1 mW
+cells, sign-off at TT      10.1 mW              about 11.5 mW
+leakage at TT              2.31 mW              about 2.5 mW
+=========================  ===================  =================
+
+The IR budget keeps 2% (14.0 mV) on each rail. The SRAM loads are those of
+the budget, and the cells add about 14%, so the block's current rises by
+about 12% and its drop with it: release 1.2's worst rail, VSS at 0.90%,
+comes to about 1.0%. The grid is unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade has release 1.2's spare groups from placement: the same mix, grid,
+tag-compare and control-logic groups, packed on free sites after the timing
+repair of placement and fixed there before legalization, so that every
+placed cell stays within 25 um of a whole group. The plan check and the
+spare-cell list (``spares.csv``) are those of release 1.2.
