@@ -574,3 +574,94 @@ whose drain follows the pass and reads 0. The text now ties the clear cycle
 to the last cycle of the drain. ``+test=reset_axi`` misses its own case (an
 AXI reset in a drain) on seeds 4 and 8 of the 1.2 bench and seed 20 of the
 1.1 bench. The released seed passes, and the run is left as released.
+
+
+Review of the 950 MHz grade
+---------------------------
+
+One more reviewer, who saw only the requirements, the design plan and the
+interface, worked the grade's budgets and plan through. The reviewer
+recomputed every figure of the grade's stage, port, power and IR tables and
+found them right. The plan was written, and release 1.2's routed database
+timed at 1,052 ps, before any layout of the grade, but the first layouts of
+the grade (``g950_r1``) ran before the review rather than after it. Their
+results did not enter the plan that was reviewed, and no fault below asked
+for a change to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The interface gave only the 850 MHz budgets. A core built to its
+       470.4 ps for fetch and the grade's 631.2 ps inside add to 1,101.6 ps
+       in a 1,052 ps cycle, and the commit and flush inputs to 1,120.2 ps.
+     - medium
+     - The interface gives the budgets of both grades, the reset bound as
+       one ``clk`` period of each.
+     - grade's sign-off slack with its own SDC
+   * - G-2
+     - The crossings between ``clk`` and ``axi_clk`` had no stage budget,
+       and nothing bounds how far the AXI flops may arrive ahead of the clk
+       flops. The read mux into ``s_axi_rdata`` had +9.4 ps at 1,052 ps on
+       release 1.2.
+     - medium
+     - A crossing row in the stage table (803 ps with 30 ps between the
+       domains' mean arrivals); the grade's tree is judged by sign-off
+       slack on both clocks, and the arrivals are reported.
+     - grade's sign-off slack, clock tree check
+   * - G-3
+     - The ``commit_valid`` endpoints were budgeted as port registers, while
+       a clock-gate enable is checked earlier by the gate's delay.
+     - medium
+     - None needed: the shortfall report shows the endpoints are flop D pins
+       behind enable multiplexers. The plan says so.
+     - ``shortfall_1_2``
+   * - G-4
+     - The grid leaves the two west corners of the core 28.3 and 28.4 um from
+       an anchor, so the 25 um reach holds only on a measured placement, and
+       release 1.2's ``spares.csv`` does not describe the grade.
+     - low
+     - The plan check runs on the grade's placement and final DEF, and
+       ``make views`` writes the grade's own list.
+     - grade's spares plan check, grade's views
+   * - G-5
+     - The same core with about 1,000 more cells cannot start at 54.0%.
+     - low
+     - The plan gives the grade's figure, 54.1%, within the floorplan
+       check's 54 +- 1%.
+     - grade's floorplan check
+   * - G-6
+     - At 2.24 mW a macro's 25 single-cut stacks drop 4.4 mV against their
+       4 mV share.
+     - low
+     - The plan restates the share at 2.24 mW (28 stacks); sign-off measures
+       the drop on the grade's grid.
+     - grade's sign-off IR
+   * - G-7
+     - The shortfall's worst -19.6 ps did not reconcile with the 850 MHz
+       slacks in the plan, which were release 1.0's and 1.1's, and hold was
+       judged at SS only.
+     - low
+     - The plan gives release 1.2's own +39.7 ps and its path, and the
+       shortfall at FF (no hold miss).
+     - ``shortfall_1_2``, ``shortfall_1_2_ff``
+   * - G-8
+     - The plan did not name the grade's RTL, and release 1.0's RTL has
+       neither the barrier nor ``base_only``.
+     - low
+     - The plan names the frozen RTL with the patches of 1.1 and 1.2, in
+       which ``base_only`` has its RTL form.
+     - grade's equivalence and bench
+   * - G-9
+     - The macro rows at 44.4 and 78.0 um are not on the 2.16 um grid that
+       the plan named.
+     - low
+     - The plan says that the bottom row is on the grid and the rows above
+       abut it.
+     - floorplan check

@@ -358,6 +358,23 @@ the 10 ns shift period.
      - 4000 (470.4 in func)
      - chain outputs
 
+The 950 MHz grade (release 1.3) has the same ports, pins and pin order and
+the same percentages at a ``clk`` of 1.052 ns and an ``axi_clk`` of
+2.104 ns, so its budgets are these:
+
+==========================================  ==============  ==============
+ports                                       850 MHz (ps)    950 MHz (ps)
+==========================================  ==============  ==============
+``rst_n``, ``axi_rst_n`` (max)              1176            1052
+fetch in, ``s_axi_phase``, ``scan_out``     470.4           420.8
+  in func
+fetch and prediction out                    529.2           473.4
+execute in                                  588.0           526.0
+commit and flush in, ``commit_ready``       646.8           578.6
+AXI4-Lite in and out (``axi_clk``)          940.8           841.6
+scan ports in shift                         4000            4000
+==========================================  ==============  ==============
+
 The AXI handshake rows list the ready or valid that the block drives beside
 the one it receives. The resets are bounded at one ``clk`` period to the first
 synchroniser stage, with no hold requirement. The supplies ``VDD``, ``VSS`` and

@@ -876,8 +876,9 @@ Macros
 All pins of ``fakeregfile_128x64`` are on its west edge on M4, so each macro is
 placed R0 (pins west) or MY (pins east), and every pin edge faces a channel of
 logic. The macros stand in columns of three, 3 x 33.6 = 100.8 um tall, in rows
-at y = 10.8, 44.4 and 78.0 um on a 2.16 um grid (8.64 um of core below them,
-10.71 um above).
+at y = 10.8, 44.4 and 78.0 um. The bottom row stands on a 2.16 um grid (8.64 um
+of core below it), and the rows above abut it, which leaves 10.71 um of core
+above the top row.
 
 On each side the outer two columns face each other across a channel, and the
 inner column stands back to back with the middle one and faces the core. The
@@ -1157,7 +1158,10 @@ Release 1.3 is a second speed grade of release 1.2's function, at 950 MHz
 outline and with the same pins and pin order, so that chip integration can
 take either grade. Every mask is new: the grade's RTL is synthesized against
 its own SDC and laid out by the flow of release 1.0 with the grade's own
-settings. The latency stays five cycles, and throughput one lookup and one
+settings. The grade's RTL, model and bench are release 1.0's with the patches
+of release 1.1 (the barrier) and of release 1.2 (``base_only``, which the
+metal ECO built from spare cells and which the patch gives in RTL form), and
+the grade's own bench patch. The latency stays five cycles, and throughput one lookup and one
 commit a cycle. The other targets are the specification's, with the grade's
 limits: the same uncertainty, port budgets as the same percentages of the
 period, IR drop 2% with 2.24 mW for each SRAM and 0.4 mW for the sensor,
@@ -1182,7 +1186,15 @@ n+4         result registers to output, history and record         961        83
 c+1         commit register to write registers                     961        837
 c+2         write registers to macro write pins (estimate)         896        772
 e1, e2      execute registers through record read and key match    961        837
+clk, axi    registers of one domain to the other, with up to 30 ps    927        803
+            between the two domains' mean arrivals
 ==========  =====================================================  =========  =========
+
+The crossings between ``clk`` and ``axi_clk`` are timed at one ``clk``
+period, and the AXI flops are clocked behind the divider with 5% OCV of
+420 ps. The 30 ps between the domains' mean arrivals is our allowance, not a
+target of the specification. In release 1.2 the AXI flops arrived 26 ps
+ahead of the clk flops (257.8 against 283.9 ps).
 
 Port budgets at 1,052 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1214,17 +1226,24 @@ Release 1.2 at 1,052 ps
 
 Before the first layout of the grade we timed release 1.2's routed database
 (its sign-off SPEF at SS) against the grade's SDC (``make shortfall`` on
-the metal ECO's DEF, ``shortfall_1_2``). Setup falls short at 26 endpoints,
-all of one class, and hold at none.
+the metal ECO's DEF, ``shortfall_1_2``). At 1,176 ps that database has
++39.7 ps of setup at SS, on ``commit_valid`` to ``u_commit.stage_addr[0]``.
+At 1,052 ps setup falls short at 26 endpoints, all of one class. Hold falls
+short nowhere, at SS with the SS SPEF and at FF with the FF SPEF
+(``shortfall_1_2_ff``), as expected, since no hold check depends on the
+period.
 
 =====================  ===================================  =========  =========
 class                  endpoints                            count      worst
 =====================  ===================================  =========  =========
-``commit_valid`` in    ``u_commit`` stage and metadata       26         -19.6 ps
-                       registers (enables)
+``commit_valid`` in    D pins of the ``u_commit`` stage      26         -19.6 ps
+                       and metadata flops with enables
 =====================  ===================================  =========  =========
 
-Every register-to-register stage and every other port stays met. Within
+The endpoints are flop D pins behind enable multiplexers, not clock-gate
+enables, so the port budget above applies to them as it stands. Every
+register-to-register stage and every other port stays met, those through
+the SRAMs as estimates. Within
 60 ps of failing are the shadow BTB search into ``found_target`` (+4.0 ps),
 ``flush_id`` into the ID table's ready register (+7.3 ps), the
 ``s_axi_rdata`` read mux from the shadow-buffer valid bits (+9.4 ps on
@@ -1248,7 +1267,9 @@ The tree is built as in the 850 MHz grade, and its targets (350 ps, 420 ps
 behind the divider, 80 ps of skew) do not change with the period. The grade
 needs faster cells on the paths above. We expect an SLVT share of about 15
 to 20% of the cells, against the limit of 25%, and some 1,000 more cells
-than release 1.2's 54,136 placed cells, in the same core.
+than release 1.2's 54,136 placed cells, in the same core. The outline stays
+that of the 850 MHz grade, so the starting utilization follows the grade's
+netlist: 54.1% (``g950_r1``), within the floorplan check's 54 +- 1%.
 
 Power and IR drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1269,7 +1290,10 @@ leakage at TT              2.31 mW              about 2.5 mW
 The IR budget keeps 2% (14.0 mV) on each rail. The SRAM loads are those of
 the budget, and the cells add about 14%, so the block's current rises by
 about 12% and its drop with it: release 1.2's worst rail, VSS at 0.90%,
-comes to about 1.0%. The grid is unchanged.
+comes to about 1.0%. The grid is unchanged. At 2.24 mW a macro draws
+3.2 mA, so its share of 4 mV for the via stacks from M9 to M5 now takes
+1.25 ohm, or 28 single-cut stacks on each net, where 25 would drop 4.4 mV.
+Sign-off's IR check measures the drop itself.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1277,5 +1301,8 @@ Spare cells
 The grade has release 1.2's spare groups from placement: the same mix, grid,
 tag-compare and control-logic groups, packed on free sites after the timing
 repair of placement and fixed there before legalization, so that every
-placed cell stays within 25 um of a whole group. The plan check and the
-spare-cell list (``spares.csv``) are those of release 1.2.
+placed cell stays within 25 um of a whole group. The grid alone leaves the
+two west corners of the core 28.3 um and 28.4 um from their nearest anchor,
+so the distance is measured on the grade's placement by the plan check of
+release 1.2, and the grade's ``spares.csv`` is written from its own final
+DEF.
