@@ -49,3 +49,15 @@ grade-layout-check: grade-place
 grade-spares-check:
 	$(MAKE) --no-print-directory spares-check SPARES_EDITS=$(GRADE_SPARES_EDITS) CHECK_DEF=$(GRADE_DEF) \
 	  CHECK_LOGS=$(GRADE_DIR)/checks
+
+# HAND-OFF VIEWS OF THE GRADE
+# The views of the release, from the grade's final database
+# and SDCs, in build/handoff/g950, with the grade's own spare-cell list.
+GRADE_HANDOFF_DIR = $(PROJECT_DIR)/build/handoff/g950
+GRADE_VIEWS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) VIEW_ODB=$(GRADE_FINAL) VIEW_GDS=$(GRADE_RESULTS)/6_final.gds \
+  VIEW_NETLIST=$(GRADE_LAYOUT_DIR)/bpu_final.v VIEW_DEF=$(GRADE_DEF) VIEW_SDC_DIR=$(PROJECT_DIR)/constraints/950 \
+  VIEW_PERIOD_PS=1052
+.PHONY: grade-views
+grade-views: grade-final
+	$(MAKE) --no-print-directory layout-views views-readback $(GRADE_VARIABLES) $(GRADE_VIEWS)
+	$(MAKE) --no-print-directory spares-list SPARE_LIST_DEF=$(GRADE_DEF) SPARE_LIST_CSV=$(GRADE_HANDOFF_DIR)/spares.csv

@@ -195,8 +195,9 @@ SENSOR_VIEWS = droop_sensor.lef $(foreach corner,$(VIEW_CORNERS),droop_sensor_$(
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,bpu.gds bpu.lef bpu.v func.sdc shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),bpu_$(corner).lib bpu_$(corner).spef) $(SENSOR_VIEWS))
 
+VIEW_SDC_DIR ?= $(PROJECT_DIR)/constraints
 VIEW_STAMP = $(HANDOFF_DIR)/stamps/views
-$(call content_stamp,$(VIEW_STAMP),$(LAYOUT_SDC) constraints/shift.sdc tools/layout_views.tcl \
+$(call content_stamp,$(VIEW_STAMP),$(LAYOUT_SDC) $(VIEW_SDC_DIR)/shift.sdc tools/layout_views.tcl \
   $(addprefix views/,$(SENSOR_VIEWS)),$(HANDOFF_DIR)/bpu.lef)
 
 $(VIEW_SDC): $(VIEW_STAMP)
@@ -232,7 +233,7 @@ $(HANDOFF_DIR)/bpu.v: $(VIEW_ODB)
 
 $(HANDOFF_DIR)/%.sdc: $(VIEW_STAMP)
 	$(call stamp_ran,$(VIEW_STAMP))
-	cp $(PROJECT_DIR)/constraints/$*.sdc $@
+	cp $(VIEW_SDC_DIR)/$*.sdc $@
 
 $(HANDOFF_DIR)/droop_sensor%: $(VIEW_STAMP)
 	$(call stamp_ran,$(VIEW_STAMP))
