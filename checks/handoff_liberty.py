@@ -1,4 +1,5 @@
 import bisect
+import os
 import re
 import sys
 
@@ -7,8 +8,10 @@ netlist_path, corner, model_path, sensor_path, record_path = sys.argv[1:6]
 # PORT BUDGETS
 # External delays as a share of the interface clock's period, from the
 # mean clock arrival at the port registers (interface document, Ports).
-# The first matching prefix applies.
-PERIOD = {'clk': 1176.0, 'axi_clk': 2352.0}
+# The first matching prefix applies. HANDOFF_PERIOD_PS gives the clk period of
+# another speed grade; axi_clk is twice it.
+CLK_PERIOD = float(os.environ.get('HANDOFF_PERIOD_PS', '1176'))
+PERIOD = {'clk': CLK_PERIOD, 'axi_clk': 2 * CLK_PERIOD}
 BUDGETS = [
     ('fetch in', ('fetch_valid', 'fetch_addr', 'fetch_redirect'), 'clk', 0.40),
     ('fetch_ready and pred', ('fetch_ready', 'pred_'), 'clk', 0.45),
