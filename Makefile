@@ -10,6 +10,7 @@ include tools/bench.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
+include tools/rdata.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
