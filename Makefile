@@ -10,11 +10,13 @@ include tools/bench.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
+include tools/g950.mk
+-include tools/grade.mk
 include tools/rdata.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: views views-readback signoff early equiv bench ci clean
+.PHONY: views views-readback signoff early equiv bench bench-eco bench-metal bench-950 ci clean
 
 # HAND-OFF VIEWS
 # The views of the routed block, each read back once: the LEF abstract against
@@ -148,6 +150,10 @@ bench-eco: eco-src
 bench-metal: metal-src
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bpu_metal_bench
 
+# the patched copy of the 950 MHz grade, in a folder of its own
+bench-950: g950-src
+	signoff run signoff/bpu_950.toml --only lock,design,bench,mutants --out build/signoff/bpu_950_bench
+
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; passed=0; count=0; \
@@ -162,4 +168,4 @@ ci:
 
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
-	  build/bench_assert build/eco build/spares build/metal
+	  build/bench_assert build/eco build/spares build/metal build/g950
