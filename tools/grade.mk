@@ -61,3 +61,11 @@ GRADE_VIEWS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) VIEW_ODB=$(GRADE_FINAL) VIEW_GDS=
 grade-views: grade-final
 	$(MAKE) --no-print-directory layout-views views-readback $(GRADE_VARIABLES) $(GRADE_VIEWS)
 	$(MAKE) --no-print-directory spares-list SPARE_LIST_DEF=$(GRADE_DEF) SPARE_LIST_CSV=$(GRADE_HANDOFF_DIR)/spares.csv
+
+# The grade has no RTL patch of its own: its RTL files are release 1.2's,
+# file for file, and the record of an RTL change would start here.
+.PHONY: grade-rtl
+grade-rtl: g950-src metal-src
+	test "$(notdir $(G950_RTL_FILES))" = "$(notdir $(METAL_RTL_FILES))"
+	for file in $(notdir $(G950_RTL_FILES)); do cmp $(G950_SRC)/rtl/$$file $(METAL_SRC)/rtl/$$file || exit 1; done
+	@echo "grade-rtl: $(words $(G950_RTL_FILES)) RTL files equal to release 1.2's"
