@@ -11,12 +11,12 @@ include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
 include tools/g950.mk
--include tools/grade.mk
+include tools/grade.mk
 include tools/rdata.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: views views-readback signoff early equiv bench bench-eco bench-metal bench-950 ci clean
+.PHONY: views views-readback signoff early early-950 equiv bench bench-eco bench-metal bench-950 ci clean
 
 # HAND-OFF VIEWS
 # The views of the routed block, each read back once: the LEF abstract against
@@ -30,10 +30,12 @@ METAL_VIEWS = VIEW_ODB=$(METAL_FINAL) VIEW_GDS=$(METAL_RESULTS)/6_final.gds VIEW
 views: metal-layout
 	$(MAKE) --no-print-directory layout-views views-readback $(METAL_VIEWS)
 	$(MAKE) --no-print-directory spares-list SPARE_LIST_DEF=$(METAL_DEF) SPARE_LIST_CSV=$(HANDOFF_DIR)/spares.csv
+	$(MAKE) --no-print-directory grade-views
 
 READBACK_DIR = $(HANDOFF_DIR)/readback
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 READBACK_STAMP = $(READBACK_DIR)/stamps/readback
+VIEW_PERIOD_PS ?= 1176
 $(call content_stamp,$(READBACK_STAMP),$(addprefix checks/,handoff_lef.tcl handoff_gds.py handoff_timing.tcl \
   handoff_liberty.py),$(READBACK_DIR)/liberty_ss.record)
 
@@ -67,7 +69,7 @@ $(READBACK_DIR)/timing_%.record: $(addprefix $(HANDOFF_DIR)/,bpu.v bpu_%.spef fu
 
 $(READBACK_DIR)/liberty_%.record: $(addprefix $(HANDOFF_DIR)/,bpu_%.lib droop_sensor_%.lib bpu.v) \
   $(READBACK_DIR)/timing_%.record $(READBACK_STAMP)
-	$(call read_back,python3 $(PROJECT_DIR)/checks/handoff_liberty.py $(HANDOFF_DIR)/bpu.v $* $(HANDOFF_DIR)/bpu_$*.lib \
+	$(call read_back,HANDOFF_PERIOD_PS=$(VIEW_PERIOD_PS) python3 $(PROJECT_DIR)/checks/handoff_liberty.py $(HANDOFF_DIR)/bpu.v $* $(HANDOFF_DIR)/bpu_$*.lib \
 	  $(HANDOFF_DIR)/droop_sensor_$*.lib $(READBACK_DIR)/timing_$*.txt)
 
 views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
@@ -98,6 +100,13 @@ METAL_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/metal XCHECK_DESIGN=$(META
 METAL_SCAN = SCAN_STAGE=metal SCAN_ODB=$(METAL_FINAL)
 METAL_BENCH = BENCH_DESIGN=$(METAL_DESIGN) BENCH_RTL_DIR=$(METAL_SRC)/rtl \
   BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/metal
+GRADE_SIGNOFF_CONFIG = signoff/bpu_950.toml
+GRADE_CHECKS = CHECK_DEF=$(GRADE_DEF) CHECK_FLOORPLAN_DEF=$(GRADE_LAYOUT_DIR)/bpu_floorplan.def CHECK_SDC=$(GRADE_SDC) \
+  CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_950 CHECK_LOGS=$(PROJECT_DIR)/build/checks/g950
+GRADE_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/g950 XCHECK_DESIGN=$(G950_DESIGN) XCHECK_SRC=build/g950/src/
+GRADE_SCAN = SCAN_STAGE=g950 SCAN_ODB=$(GRADE_FINAL)
+GRADE_BENCH = BENCH_DESIGN=$(G950_DESIGN) BENCH_RTL_DIR=$(G950_SRC)/rtl \
+  BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/g950
 signoff: clean
 	$(MAKE) final
 	@failed=""; \
@@ -125,9 +134,18 @@ signoff: clean
 	$(MAKE) --no-print-directory metal-src metal-layout metal-synth || failed="$$failed metal"; \
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-metal"; \
 	for step in "targets $(METAL_CHECKS)" metal-layers "xcheck $(METAL_XCHECK)" "scan-sim $(METAL_SCAN)" \
-	  "bench-assert $(METAL_BENCH)" views; do \
+	  "bench-assert $(METAL_BENCH)" "rdata-equiv-release RDATA_RELEASE=metal"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-metal"; \
+	done; \
+	echo "== release 1.3, 950 MHz grade"; \
+	$(MAKE) --no-print-directory g950-src g950-synth grade-final || failed="$$failed grade"; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-grade"; \
+	for step in "targets $(GRADE_CHECKS)" grade-spares-check grade-layout-check grade-pins grade-rtl \
+	  "xcheck $(GRADE_XCHECK)" "scan-sim $(GRADE_SCAN)" "bench-assert $(GRADE_BENCH)" \
+	  "rdata-equiv-release RDATA_RELEASE=g950" views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
@@ -154,10 +172,15 @@ bench-metal: metal-src
 bench-950: g950-src
 	signoff run signoff/bpu_950.toml --only lock,design,bench,mutants --out build/signoff/bpu_950_bench
 
+# constraints and taps of the grade's placed block
+early-950: grade-place
+	signoff run signoff/bpu_950.toml --early $(GRADE_LAYOUT_DIR)/bpu_place.def --out build/signoff/bpu_950.early
+
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; passed=0; count=0; \
-	for step in bench bench-eco bench-metal bench-assert xcheck synth place equiv-place early layout-check scan-sim; do \
+	for step in bench bench-eco bench-metal bench-950 bench-assert xcheck synth place equiv-place early layout-check \
+	  scan-sim early-950 grade-layout-check; do \
 	  echo "== $$step"; \
 	  count=$$((count + 1)); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
