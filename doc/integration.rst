@@ -392,3 +392,20 @@ the models passes through an SRAM. The Liberty views are written from the
 functional constraints without their driving cells, so the chip's own clock
 buffer is not counted twice. ASAP7 has one set of extraction rules, so the
 three SPEF files are alike.
+
+
+950 MHz grade (release 1.3)
+---------------------------
+
+The 950 MHz grade is a second implementation of release 1.2's function for
+the faster bin, at a ``clk`` of 1.052 ns and an ``axi_clk`` of 2.104 ns. Its
+outline, pins and pin order are those of the 850 MHz grade, down to each pin
+shape, so either grade fits the same slot, and its LEF abstract differs only
+in its obstructions. Its Liberty models, netlist, SPEF and GDS are its own,
+and its SDC (``constraints/950/``) takes the same budgets as percentages of
+the shorter period (interface document, Ports). The grade's spares follow
+the plan of release 1.2 and are listed in its own ``spares.csv``, since their
+instance places differ.
+
+``make views`` builds the grade's views beside those of the 850 MHz grade,
+in ``build/handoff/g950/``, and reads them back with the grade's periods.
