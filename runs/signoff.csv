@@ -14,6 +14,23 @@ bpu,setup_slack_ns,0.024781
 bpu,synth_cells,44686
 bpu,timed_endpoints,60313
 bpu,wire_length_um,561102
+bpu_950,bench_cycles,6133
+bpu_950,bench_lookup_rate_pct,100
+bpu_950,bench_power_window_end_ns,1425.46
+bpu_950,bench_power_window_start_ns,163.06
+bpu_950,cell_area_um2,8607.11
+bpu_950,core_area_um2,23370.1
+bpu_950,die_area_um2,24748.1
+bpu_950,excepted_endpoints,16
+bpu_950,exceptions,8
+bpu_950,hold_slack_ns,0.011916
+bpu_950,max_delays_ns,1.223
+bpu_950,period_ns,1.052
+bpu_950,power_mw,138.941
+bpu_950,setup_slack_ns,0.043629
+bpu_950,synth_cells,45220
+bpu_950,timed_endpoints,60373
+bpu_950,wire_length_um,567555
 bpu_eco,bench_cycles,6133
 bpu_eco,bench_lookup_rate_pct,100
 bpu_eco,bench_power_window_end_ns,1593.48
