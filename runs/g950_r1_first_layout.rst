@@ -35,7 +35,7 @@ stage report, setup SS             n/a              +20.4 ps
 stage report, hold SS / FF         n/a              +35.9 / +13.8 ps
 placed cells                       54,136           54,232
 SLVT share                         12.67%           16.1%
-global route overflow (tracks)     2                12 (M6)
+global route overflow (tracks)     2                not kept
 router violations                  0                0
 =================================  ===============  ================
 

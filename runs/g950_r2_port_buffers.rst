@@ -28,6 +28,8 @@ setup, SS / TT / FF (ps)                  +39.7 / +177.1   +28.8 / +100.7   +43.
 hold, SS / TT / FF (ps)                   +39.8 / +26.3    +34.0 / +22.9    +33.2 / +22.5
                                           / +13.7          / +10.0          / +11.9
 port buffers (electrical)                 pass             fail, 1 port     pass
+global route overflow (tracks, M6)        2                not kept         12
+router violations                         0                0                0
 SLVT share                                12.67%           16.1%            14.96%
 placed cells                              54,136           54,232           54,260
 cell area (um2)                           8,633.1          8,593.6          8,607.1

@@ -35,5 +35,5 @@ release_1_1,44650,clean rebuild of 1.0 then the ECO and sign-off --release of bo
 spares_base,44650,spare cells on the release 1.1 database (GDS),+23.2,0,+39.8,+13.7,,0,23370,54136,53.96,spares_base.rst
 metal_eco,44773,metal ECO on the spares base (GDS),+39.7,0,+39.8,+13.7,,0,23370,54136,53.96,metal_eco.rst
 release_1_2,44773,clean rebuild of 1.0 then 1.1 then the spares base and the metal ECO with sign-off --release of all four (8577442),+39.7,0,+39.8,+13.7,,0,23370,54136,53.96,release_1_2.rst
-g950_r1_first_layout,45220,final (GDS) and partial sign-off,+28.8,0,+34.0,+10.0,12,0,23370,54232,54.11,g950_r1_first_layout.rst
+g950_r1_first_layout,45220,final (GDS) and partial sign-off,+28.8,0,+34.0,+10.0,,0,23370,54232,54.11,g950_r1_first_layout.rst
 g950_r2_port_buffers,45220,sign-off --record,+43.6,0,+33.2,+11.9,12,0,23370,54260,54.11,g950_r2_port_buffers.rst
