@@ -400,8 +400,8 @@ three SPEF files are alike.
 The 950 MHz grade is a second implementation of release 1.2's function for
 the faster bin, at a ``clk`` of 1.052 ns and an ``axi_clk`` of 2.104 ns. Its
 outline, pins and pin order are those of the 850 MHz grade, down to each pin
-shape, so either grade fits the same slot, and its LEF abstract differs only
-in its obstructions. Its Liberty models, netlist, SPEF and GDS are its own,
+shape, so either grade fits the same slot. Its LEF abstract is the same file
+as the 850 MHz grade's, byte for byte (``release_1_3``). Its Liberty models, netlist, SPEF and GDS are its own,
 and its SDC (``constraints/950/``) takes the same budgets as percentages of
 the shorter period (interface document, Ports). The grade's spares follow
 the plan of release 1.2 and are listed in its own ``spares.csv``, since their

@@ -37,3 +37,4 @@ metal_eco,44773,metal ECO on the spares base (GDS),+39.7,0,+39.8,+13.7,,0,23370,
 release_1_2,44773,clean rebuild of 1.0 then 1.1 then the spares base and the metal ECO with sign-off --release of all four (8577442),+39.7,0,+39.8,+13.7,,0,23370,54136,53.96,release_1_2.rst
 g950_r1_first_layout,45220,final (GDS) and partial sign-off,+28.8,0,+34.0,+10.0,,0,23370,54232,54.11,g950_r1_first_layout.rst
 g950_r2_port_buffers,45220,sign-off --record,+43.6,0,+33.2,+11.9,12,0,23370,54260,54.11,g950_r2_port_buffers.rst
+release_1_3,45220,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade with sign-off --release of all five (1796e46),+43.6,0,+33.2,+11.9,12,0,23370,54260,54.11,release_1_3.rst
