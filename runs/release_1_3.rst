@@ -58,3 +58,12 @@ Not run in the release target: the DRC draws beyond each whole run's own
 (``runs/drc_windows_1_3.rst``), and the equivalence of the grade's
 synthesized netlist by the project's own job (``make g950-equiv-synth``),
 which sign-off's ``equiv`` covers.
+
+CI
+--
+
+``make ci`` (through ``.ci/run``) passed on a clean clone of commit baeeb85
+with an empty HOME: ``ci: 14 passed, 0 failed``, ``CI PASS``, in 16 minutes
+23 seconds with the machine otherwise idle but for one DRC draw. An earlier
+CI run of the same steps at 7df9053, beside two sign-offs, took 26 minutes
+42 seconds. Commits after baeeb85 change records and documents only.
