@@ -11,12 +11,14 @@ include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
 include tools/g950.mk
+include tools/low_power.mk
 include tools/grade.mk
 include tools/rdata.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: views views-readback signoff early early-950 equiv bench bench-eco bench-metal bench-950 ci clean
+.PHONY: views views-readback signoff early early-950 early-low-power equiv bench bench-eco bench-metal bench-950 \
+  bench-low-power ci clean
 
 # HAND-OFF VIEWS
 # The views of the routed block, each read back once: the LEF abstract against
@@ -31,6 +33,7 @@ views: metal-layout
 	$(MAKE) --no-print-directory layout-views views-readback $(METAL_VIEWS)
 	$(MAKE) --no-print-directory spares-list SPARE_LIST_DEF=$(METAL_DEF) SPARE_LIST_CSV=$(HANDOFF_DIR)/spares.csv
 	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory low-power-views
 
 READBACK_DIR = $(HANDOFF_DIR)/readback
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -107,32 +110,45 @@ GRADE_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/g950 XCHECK_DESIGN=$(G950_
 GRADE_SCAN = SCAN_STAGE=g950 SCAN_ODB=$(GRADE_FINAL)
 GRADE_BENCH = BENCH_DESIGN=$(G950_DESIGN) BENCH_RTL_DIR=$(G950_SRC)/rtl \
   BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/g950
+LOW_POWER_SIGNOFF_CONFIG = signoff/bpu_low_power.toml
+LOW_POWER_CHECKS = CHECK_DEF=$(LOW_POWER_DEF) CHECK_FLOORPLAN_DEF=$(LOW_POWER_LAYOUT_DIR)/bpu_floorplan.def \
+  CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_low_power CHECK_LOGS=$(PROJECT_DIR)/build/checks/low-power
+LOW_POWER_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/low-power XCHECK_DESIGN=$(LOW_POWER_DESIGN) \
+  XCHECK_SRC=build/low-power/src/
+LOW_POWER_SCAN = SCAN_STAGE=low-power SCAN_ODB=$(LOW_POWER_FINAL)
+LOW_POWER_BENCH = BENCH_DESIGN=$(LOW_POWER_DESIGN) BENCH_RTL_DIR=$(LOW_POWER_SRC)/rtl \
+  BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/low-power
+
+# A dry run (make -n) runs the recipe lines that hold $(MAKE), so the sign-off
+# command in them is only printed then.
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo )
+
 signoff: clean
 	$(MAKE) final
 	@failed=""; \
 	echo "== release 1.0"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(DRY_RUN)signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for step in targets xcheck "scan-sim SCAN_STAGE=final" bench-assert; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "== release 1.1"; \
 	$(MAKE) --no-print-directory eco-src eco-layout eco-synth || failed="$$failed eco"; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
+	$(DRY_RUN)signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
 	for step in "targets $(ECO_CHECKS)" "xcheck $(ECO_XCHECK)" "scan-sim $(ECO_SCAN)" "bench-assert $(ECO_BENCH)"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-eco"; \
 	done; \
 	echo "== release 1.2, spares base"; \
 	$(MAKE) --no-print-directory spares-layout || failed="$$failed spares"; \
-	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-spares"; \
+	$(DRY_RUN)signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-spares"; \
 	for step in "targets $(SPARES_CHECKS)" spares-check "scan-sim $(SPARES_SCAN)"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-spares"; \
 	done; \
 	echo "== release 1.2, metal ECO"; \
 	$(MAKE) --no-print-directory metal-src metal-layout metal-synth || failed="$$failed metal"; \
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-metal"; \
+	$(DRY_RUN)signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-metal"; \
 	for step in "targets $(METAL_CHECKS)" metal-layers "xcheck $(METAL_XCHECK)" "scan-sim $(METAL_SCAN)" \
 	  "bench-assert $(METAL_BENCH)" "rdata-equiv-release RDATA_RELEASE=metal"; do \
 	  echo "== $$step"; \
@@ -140,12 +156,21 @@ signoff: clean
 	done; \
 	echo "== release 1.3, 950 MHz grade"; \
 	$(MAKE) --no-print-directory g950-src g950-synth grade-final || failed="$$failed grade"; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-grade"; \
+	$(DRY_RUN)signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-grade"; \
 	for step in "targets $(GRADE_CHECKS)" grade-spares-check grade-layout-check grade-pins grade-rtl \
 	  "xcheck $(GRADE_XCHECK)" "scan-sim $(GRADE_SCAN)" "bench-assert $(GRADE_BENCH)" \
-	  "rdata-equiv-release RDATA_RELEASE=g950" views; do \
+	  "rdata-equiv-release RDATA_RELEASE=g950" early-950; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-grade"; \
+	done; \
+	echo "== release 1.4, low-power grade"; \
+	$(MAKE) --no-print-directory low-power-src low-power-synth low-power-final || failed="$$failed low-power"; \
+	$(DRY_RUN)signoff run $(LOW_POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-low-power"; \
+	for step in "targets $(LOW_POWER_CHECKS)" low-power-spares-check low-power-layout-check "xcheck $(LOW_POWER_XCHECK)" \
+	  "scan-sim $(LOW_POWER_SCAN)" "bench-assert $(LOW_POWER_BENCH)" low-power-equiv-rtl low-power-equiv-synth \
+	  "rdata-equiv-release RDATA_RELEASE=low-power" power-groups views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-low-power"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
@@ -176,11 +201,20 @@ bench-950: g950-src
 early-950: grade-place
 	signoff run signoff/bpu_950.toml --early $(GRADE_LAYOUT_DIR)/bpu_place.def --out build/signoff/bpu_950.early
 
+# the patched copy of the low-power grade, in a folder of its own
+bench-low-power: low-power-src
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bpu_low_power_bench
+
+# constraints and taps of the low-power grade's placed block
+early-low-power: low-power-place
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --early $(LOW_POWER_LAYOUT_DIR)/bpu_place.def \
+	  --out build/signoff/bpu_low_power.early
+
 # Every step runs, and the target fails if any of them failed.
 ci:
 	@failed=""; passed=0; count=0; \
-	for step in bench bench-eco bench-metal bench-950 bench-assert xcheck synth place equiv-place early layout-check \
-	  scan-sim early-950 grade-layout-check; do \
+	for step in bench bench-eco bench-metal bench-950 bench-low-power bench-assert xcheck synth place equiv-place early \
+	  layout-check scan-sim early-low-power low-power-layout-check; do \
 	  echo "== $$step"; \
 	  count=$$((count + 1)); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
@@ -191,4 +225,4 @@ ci:
 
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
-	  build/bench_assert build/eco build/spares build/metal build/g950
+	  build/bench_assert build/eco build/spares build/metal build/g950 build/low-power
