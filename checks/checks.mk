@@ -90,3 +90,15 @@ shortfall:
 	  $(CHECKS_DIR)/shortfall.tcl > $(SHORTFALL_REPORT) 2>&1; status=$$?; \
 	  grep -E '^(parasitics|SHORTFALL|tns|wns|DONE|Error)' $(SHORTFALL_REPORT); \
 	  [ $$status -eq 0 ] && grep -qx DONE $(SHORTFALL_REPORT)
+
+# POWER BY GROUP
+# Release 1.2, the 950 MHz grade and the low-power grade side by side, from
+# their sign-off folders. The 850 MHz allowance is 17 x 2.0 mW for the SRAMs
+# and 0.4 mW for the sensor; the 950 MHz grade's is shown, not checked.
+POWER_GROUPS = release_1.2=$(CHECKS_ROOT)/build/signoff/bpu_metal,34.4 grade_950=$(CHECKS_ROOT)/build/signoff/bpu_950 \
+  low_power=$(CHECKS_ROOT)/build/signoff/bpu_low_power,34.4
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(CHECK_LOGS)
+	python3 $(CHECKS_DIR)/power_groups.py $(POWER_GROUPS) > $(CHECK_LOGS)/power_groups.txt 2>&1; status=$$?; \
+	  cat $(CHECK_LOGS)/power_groups.txt; exit $$status
