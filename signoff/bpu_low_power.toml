@@ -47,9 +47,10 @@ load_ff = 4
 
 # MACROS
 
+# The patched model holds the bench's clock-pin monitor.
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["model/fakeregfile_128x64.sv"]
+model = ["build/low-power/src/model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "droop_sensor"
