@@ -12,6 +12,7 @@ include tools/spares.mk
 include tools/metal.mk
 include tools/g950.mk
 include tools/low_power.mk
+include tools/low_power_equiv.mk
 include tools/grade.mk
 include tools/rdata.mk
 include checks/checks.mk
