@@ -375,6 +375,12 @@ AXI4-Lite in and out (``axi_clk``)          940.8           841.6
 scan ports in shift                         4000            4000
 ==========================================  ==============  ==============
 
+The low-power grade (release 1.4) has the ports, pins, pin order and 850 MHz
+budgets of release 1.2, and every port and register behaves as in release
+1.2 in every cycle. Its macro clock gates are not seen at the ports. In scan
+shift both clocks of every macro still run every cycle, and the macro
+contents are not kept across a shift, as in release 1.2.
+
 The AXI handshake rows list the ready or valid that the block drives beside
 the one it receives. The resets are bounded at one ``clk`` period to the first
 synchroniser stage, with no hold requirement. The supplies ``VDD``, ``VSS`` and

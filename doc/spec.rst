@@ -1306,3 +1306,277 @@ two west corners of the core 28.3 um and 28.4 um from their nearest anchor,
 so the distance is measured on the grade's placement by the plan check of
 release 1.2, and the grade's ``spares.csv`` is written from its own final
 DEF.
+
+
+Low-power grade (release 1.4)
+-----------------------------
+
+Release 1.4 is a new implementation of release 1.2's function at 850 MHz
+with a clock gate in front of each macro clock pin. It keeps release 1.2's
+outline, pins and pin order, so that chip integration can take it in place
+of release 1.2, and every other target of the specification. Every mask is
+new. Its RTL, model and bench are release 1.2's with the 950 MHz grade's
+bench test of an AXI reset in a drain and the patches of this grade. The goal
+for sign-off's power figure is at most 95 mW.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of release 1.2 (the metal ECO's database, in the run
+``release_1_3``) gives 124.537 mW at TT over the workload's steady window,
+182.28 to 1,593.48 ns of ``+test=workload`` (1,411.2 ns, exactly 1,200
+cycles of ``clk``). The instances' internal, switching and leakage power in
+its instance table sum to 90.137 mW, and sign-off adds the specification's
+allowance of 2.0 mW for each of the 17 SRAMs and 0.4 mW for the sensor,
+34.4 mW. The report's own groups say the same, since its macro group of
+114.398 mW is the 80.0 mW of the macros' Liberty power plus the 34.4 mW.
+
+=========================================  ==========  ======================================
+group                                      mW          taken from
+=========================================  ==========  ======================================
+macro clock pins (34 ``rclk`` and          77.7721     the pins' annotated toggle rates,
+``wclk``)                                              1.70068e9 toggles a second, times
+                                                       1.345 pJ an edge from the macro's
+                                                       Liberty
+other macro pins and macro leakage         2.2263      the macro and sensor rows of the
+                                                       instance table less the line above
+                                                       (leakage 17 x 0.1289 = 2.1913 mW)
+macro and sensor allowance                 34.4000     ``power_mw`` less the instance table
+clock tree (clock buffers and inverters)   2.6786      internal and switching power of the
+                                                       1,098 buffers reached from ``clk``
+                                                       through buffers and clock gates in
+                                                       the final DEF
+registers and their clock gates            4.1398      internal and switching power of the
+                                                       11,204 scan flops (29 tied spares
+                                                       among them), 127 clock gates and
+                                                       the lockup latch
+other logic                                3.2005      internal and switching power of every
+                                                       other standard cell
+leakage of the standard cells              0.1197      the leakage column of the instance
+                                                       table without the macros
+all                                        124.5370    ``power_mw`` 124.53706
+=========================================  ==========  ======================================
+
+Each macro clock pin toggles twice a cycle and draws 2.287 mW, whether or
+not its port is used in that cycle. The 34 pins take 62% of the figure and
+86% of everything above the allowance. The 17 macro clock buffers
+(BUFx12f) are 0.445 mW of the clock tree.
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+We counted every read and write of each macro over the same window, on
+release 1.2's bench and RTL (``build/metal/src``) run as sign-off runs its
+activity (``+test=workload``, seed 1, 1.176 ns). The macro model reports each
+access to the bench package, and a scratch copy of the package counted the
+reports at rising ``clk`` edges after 182.28 ns and at or before
+1,593.48 ns. The window starts and ends at falling edges, so it holds exactly
+1,200 rising edges (``low_power_plan``). The run repeats sign-off's traffic
+exactly (6,133 cycles, 2,781 commits, 18,072 writes), and the counts agree
+with the duty of ``ren_in`` and ``wen_in`` in sign-off's annotation.
+
+=============  =======  =======  ================  ================
+macro          reads    writes   ``rclk`` (mW)     ``wclk`` (mW)
+=============  =======  =======  ================  ================
+``tage1_lo``   1,004    30       1.914             0.057
+``tage1_hi``   1,004    67       1.914             0.128
+``tage2_lo``   1,004    9        1.914             0.017
+``tage2_hi``   1,004    20       1.914             0.038
+``tage3_lo``   1,004    4        1.914             0.008
+``tage3_hi``   1,004    4        1.914             0.008
+``tage4_lo``   1,004    1        1.914             0.002
+``tage4_hi``   1,004    0        1.914             0.000
+``base``       1,004    37       1.914             0.071
+``btb0_lo``    1,004    29       1.914             0.055
+``btb0_hi``    0        0        0.000             0.000
+``btb1_lo``    1,004    2        1.914             0.004
+``btb1_hi``    0        0        0.000             0.000
+``btb2_lo``    1,004    1        1.914             0.002
+``btb2_hi``    0        0        0.000             0.000
+``btb3_lo``    1,004    0        1.914             0.000
+``btb3_hi``    0        0        0.000             0.000
+all            13,052   204      24.879            0.389
+=============  =======  =======  ================  ================
+
+Lookups reach the read edge in 1,004 of the 1,200 cycles, and each reads 13
+macros. The window's blocks all lie in BTB sets 0 to 127, so only the ``lo``
+halves of the BTB are read. A workload that uses both halves reads four BTB
+macros a lookup all the same, so its power is the same. The power columns
+are those of the gated pins below.
+
+Power with gated macro clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a gate in front of it, a macro clock pin rises at the edges of its
+port's accesses and falls half a cycle later, two edges an access. Its power
+is then accesses x 2 x 1.345 pJ / 1,411.2 ns, which gives 25.268 mW for the
+34 pins against 77.772 mW.
+
+The gates cost power of their own. We took it from the TT Liberty of
+ICGx8DC_ASAP7_75t_L (LVT) with the timing tool's power report, for a clock
+that toggles every cycle, each gate's enable annotated with the duty and
+toggle rate of its port's enable in release 1.2 and its output with the
+counted edges into one 25 fF pin. The 34 gates draw 0.171 mW: 0.054 mW
+internal, 0.116 mW switching into the macro pins and 0.3 uW leakage. A gate
+whose enable stays low draws 0.49 uW (0.58 fJ a cycle at its clock pin), and
+a read gate 12.1 uW. The 17 BUFx12f of release 1.2 (0.445 mW) go, and the
+tree drives 34 gate clock pins of 6.17 fF in place of 17 buffer inputs of
+2.44 fF, 168 fF more, which adds 0.070 mW. The tree figure assumes that the
+gates hang where the buffers hung and need no buffer of their own.
+
+=========================================  ==========  ==========
+group (mW at TT)                           1.2         1.4
+=========================================  ==========  ==========
+macro clock pins                           77.772      25.268
+other macro pins and macro leakage         2.226       2.226
+macro and sensor allowance                 34.400      34.400
+clock tree                                 2.679       2.304
+registers and clock gates, the 34 new      4.140       4.310
+gates included
+other logic                                3.201       3.201
+leakage of the standard cells              0.120       0.120
+all                                        124.537     71.829
+=========================================  ==========  ==========
+
+The 1.4 column is an expectation, since the cells of a new layout differ
+from release 1.2's. It leaves 23.2 mW to the goal of 95 mW, more than twice
+the 10.1 mW of all standard cells in release 1.2. The macro clock pins
+and the allowance, 59.7 mW of the expected figure, rest on the macro's
+Liberty and the specification's allowance, so they are estimates like the
+rest of the macro's figures.
+
+Clock gates
+~~~~~~~~~~~
+
+* ``bpu_sram_128x64`` holds two ``bpu_clock_gate`` instances,
+  ``u_read_gate`` with enable ``ren`` in front of ``rclk`` and
+  ``u_write_gate`` with enable ``wen`` in front of ``wclk``, 34 in the block.
+* ``ren`` is ``read_valid``, a register of ``bpu_lookup_index`` loaded with
+  ``hash_valid && !flush_valid``, or for the BTB macros ``read_valid`` with
+  ``btb_half``, also a register. ``wen`` is the commit stage's write-enable
+  register OR'ed with ``init_write``, which is ``init_busy`` (a register of
+  ``bpu_init``) while the predictor reset is low. The predictor reset comes
+  from the core reset synchroniser and the barrier's clear flop, so the
+  initialisation pass after a reset or a barrier writes through the same
+  gates.
+* Every enable is thus a register output. The gate latches it in the low
+  phase of ``clk`` before the rising edge at which the macro samples the same
+  enable on ``ren_in`` or ``wen_in``, so the macro sees exactly the edges of
+  its accesses, and its contents and read data are those of release 1.2 in
+  every cycle. A read port that is not enabled gets no edge, and its read
+  data holds as before.
+* No port input reaches a gate enable through logic alone. ``fetch_valid``
+  and ``fetch_addr`` end at the accept registers, and ``flush_valid`` at the
+  D pin of ``read_valid``, as in release 1.2, so the fetch input budget of
+  40% and the other port budgets are unchanged. Only in test mode does
+  ``rst_n`` reach ``wen`` through the reset bypass, and the shift mode's
+  port delay times that path.
+* The test enable is ``scan_en``. In scan shift both clocks of every macro
+  run every cycle as in release 1.2, and the macro contents are not kept
+  across a shift, as in release 1.2. In capture (``scan_en`` low) the gates
+  follow the enables.
+
+We repeated the count on release 1.4's sources (``make low-power-src``),
+whose bench also judges every macro clock rise against the enables. The
+bench passes with the same accesses, and each gated pin gives two edges an
+access in the window, 2,008 on each read pin and twice the write count on
+each write pin (``low_power_plan``). The bench ran the workload only.
+
+Gate size
+~~~~~~~~~
+
+The wrapper's ICGx1_ASAP7_75t_R would give 179 ps of delay and 357 ps of
+slew at SS into one 25 fF pin (20 ps of clock slew, no wire), the finding
+that made release 1.0 leave the macro pins ungated. The layout therefore
+sizes each of the 34 gates to ICGx8DC_ASAP7_75t_L, found by query on the
+wrapper's gate instances, and places it beside its macro's clock pins, in
+the channel that the pins face. From the SS Liberty at 30 fF it gives 36 to
+39 ps of delay and 47 to 48 ps of slew for a clock slew of 20 to 40 ps, and
+19 ps of delay at FF. The 34 gates take 23.8 um2, and the 17 BUFx12f that go
+took 4.5 um2.
+
+Clock tree
+~~~~~~~~~~
+
+The gates' clock pins are held back from the tree builder, as the macro
+pins were in release 1.2, and hung on the ungated register tree after it,
+each at the net whose arrival brings its macro pin to release 1.2's target:
+the mean arrival at the flops less the 50 ps assumed inside the SRAM, and
+never later than 265 ps. The gate's delay takes the place of the BUFx12f,
+which gave 44 ps at SS into the two pins of its macro. The sensor keeps its
+own buffer, as in release 1.2. In release 1.2 the macro pins arrived at
+186.2 to 216.1 ps at SS, the flops at 232.5 to 283.9 ps and the sensor at
+258.8 ps (own check on the metal ECO, ``release_1_3``).
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's clock pin is reached about one gate delay (39 ps at SS) before
+the macro pin, so an enable must arrive that much earlier at the gate, and
+the gate's setup (87 ps at SS, 30 ps slews) exceeds the macro's 50 ps. Its
+hold is easier by the same delay (19 ps at FF), and we count no hold for
+the gate (its Liberty asks -28 ps at SS) where the macro needs 50 ps. The
+gate sits beside the macro pins, so its enable wire is taken as release
+1.2's.
+
+=============  ================  ==========================  ===============
+enable         release 1.2 at    change at the gate          expected at the
+               the macro pin                                 gate
+=============  ================  ==========================  ===============
+``ren``,       +585.5 ps         -39 ps clock, -37 ps setup  +509 ps
+setup SS
+``wen``,       +438.9 ps         -39 ps clock, -37 ps setup  +363 ps
+setup SS
+``ren``,       +51.6 ps          +19 ps clock, +50 ps hold   about +120 ps
+hold FF
+``wen``,       +19.5 ps          +19 ps clock, +50 ps hold   about +88 ps
+hold FF
+=============  ================  ==========================  ===============
+
+The release 1.2 figures are the worst slacks at the macros' ``ren_in`` and
+``wen_in`` in sign-off's timing tables at SS and FF (``release_1_3``). The
+worst ``wen_in`` setup starts at the core reset synchroniser, through
+``init_write``. The figures at the gate are estimates until the layout's own
+timing reports time the gates' enables. Hold at the macro inputs does not
+change, because the macro pins keep release 1.2's arrival target.
+
+Constraints
+~~~~~~~~~~~
+
+The gate's Liberty carries setup and hold arcs from ``ENA`` and ``SE`` to
+``CLK``, so the clock-gating checks are timed without a command of their own.
+``func`` holds ``scan_en`` at 0 by case analysis and times ``ENA``, and
+``shift`` gives ``scan_en`` its port delay and times both. The release
+therefore reuses the locked ``constraints/func.sdc`` and
+``constraints/shift.sdc`` unchanged.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pins and their order are taken from release 1.2's final
+DEF, and sign-off holds them to it. The macros and the sensor stand where
+release 1.2 has them (section Floorplan), and the spare groups of release
+1.2's plan are placed in the base from placement, as in the 950 MHz grade.
+
+Targets
+~~~~~~~
+
+=====================================  ===================  ===================
+target                                 release 1.2          release 1.4 (plan)
+=====================================  ===================  ===================
+power at TT, workload window           124.537 mW           71.8 mW expected,
+                                                            at most 95 mW
+macro clock pins                       77.772 mW            25.268 mW
+insertion at every macro clock pin     216.1 ps             at most 350 ps,
+                                                            delivered by 300 ps
+insertion at flops and sensor          283.9 ps, 258.8 ps   at most 350 ps
+skew in ``clk``, macro pins counted    51.4 ps              at most 80 ps
+50 ps later
+slew at a macro clock pin, SS          BUFx12f, 58 ps       ICGx8DC, 48 ps
+clock pin slew, sign-off's figure      29.9 ps              at most 60 ps
+=====================================  ===================  ===================
+
+The release 1.2 figures come from the run ``release_1_3`` (sign-off's power
+and slew, and the own clock check on the metal ECO). The BUFx12f slew is
+that of its Liberty into 50 fF at 30 ps of input slew. Every other target
+of the specification stays as in release 1.2.
