@@ -23,13 +23,12 @@ SRAM_CLOCK_PINS = ("rclk", "wclk")
 
 POWER_GROUPS = [
     ("sram_clock_pins", "SRAM clock pins"),
-    ("sram_other", "other SRAM pins"),
+    ("sram_other", "other SRAM pins and SRAM leakage"),
     ("allowance", "SRAM and sensor allowance"),
     ("tree", "clock tree"),
-    ("sram_gates", "SRAM clock gates"),
-    ("registers", "registers and their clock gates"),
+    ("registers", "registers and clock gates"),
     ("logic", "other logic"),
-    ("leakage", "leakage"),
+    ("leakage", "leakage of the standard cells"),
 ]
 CELL_CLASSES = [
     ("buffers", "buffers and inverters"),
@@ -127,6 +126,7 @@ def analyse(folder):
     slvt = 0
     counted = 0
     srams = 0
+    sram_gates = 0.0
     with open(os.path.join(folder, "power", "instances.tsv")) as table:
         header = table.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -141,7 +141,6 @@ def analyse(folder):
                 raise CheckError(f"{name}: parts do not add up to its total")
             instance_total += total
             dynamic = internal + switching
-            power["leakage"] += leakage
             if cell == SRAM:
                 srams += 1
                 pins = 0.0
@@ -150,8 +149,9 @@ def analyse(folder):
                         raise CheckError(f"no activity on {name}/{pin}")
                     pins += rates[(name, pin)] * energies[pin] * 1e-12 * 1e3
                 power["sram_clock_pins"] += pins
-                power["sram_other"] += dynamic - pins
+                power["sram_other"] += dynamic + leakage - pins
                 continue
+            power["leakage"] += leakage
             kind = classify_cell(name, cell)
             if kind is None:
                 power["logic"] += dynamic
@@ -163,12 +163,14 @@ def analyse(folder):
             counted += 1
             if cell.endswith("_SL"):
                 slvt += 1
-            group = {"tree": "tree", "sram_gates": "sram_gates", "registers": "registers", "gates": "registers"}
+            if kind == "sram_gates":
+                sram_gates += dynamic + leakage
+            group = {"tree": "tree", "sram_gates": "registers", "registers": "registers", "gates": "registers"}
             power[group.get(kind, "logic")] += dynamic
     if srams != 17:
         raise CheckError(f"{srams} SRAMs in instances.tsv, 17 expected")
     power["allowance"] = figures["power_mw"] - instance_total
-    return figures, power, cells, counted, slvt
+    return figures, power, cells, counted, slvt, sram_gates
 
 
 def main(arguments):
@@ -185,7 +187,7 @@ def main(arguments):
             folder, allowance = folder.rsplit(",", 1)
             allowance = float(allowance)
         try:
-            figures, power, cells, counted, slvt = analyse(folder)
+            figures, power, cells, counted, slvt, sram_gates = analyse(folder)
         except (CheckError, OSError, ValueError, json.JSONDecodeError) as error:
             print(f"miss: {label}: {error}")
             status = 1
@@ -205,7 +207,7 @@ def main(arguments):
         if counted != figures["placed_cells"]:
             print(f"miss: {label}: {counted} cells in classes, placed_cells is {figures['placed_cells']}")
             status = 1
-        results.append((label, figures, power, cells, counted, slvt))
+        results.append((label, figures, power, cells, counted, slvt, sram_gates))
 
     if results:
         width = 34
@@ -213,6 +215,7 @@ def main(arguments):
         for key, title in POWER_GROUPS:
             print(title.ljust(width) + "".join(f"{r[2][key]:14.3f}" for r in results))
         print("total".ljust(width) + "".join(f"{sum(r[2].values()):14.3f}" for r in results))
+        print("of which SRAM clock gates".ljust(width) + "".join(f"{r[6]:14.3f}" for r in results))
         print()
         print("cells and area (um2)".ljust(width) + "".join(r[0].rjust(22) for r in results))
         for key, title in CELL_CLASSES:
@@ -220,10 +223,10 @@ def main(arguments):
         print("placed cells".ljust(width) + "".join(f"{r[4]:>10,d} {sum(v[1] for v in r[3].values()):>10.1f}"
                                                     for r in results))
         print("SLVT share".ljust(width) + "".join(f"{100.0 * r[5] / r[4]:>21.2f}%" for r in results))
-        for label, figures, power, _, _, _ in results:
+        for label, figures, power, _, _, _, _ in results:
             print(f"FIGURE {label}_power_mw {figures['power_mw']:.3f}")
             print(f"FIGURE {label}_sram_clock_pins_mw {power['sram_clock_pins']:.3f}")
-            print(f"FIGURE {label}_leakage_mw {power['leakage']:.3f}")
+            print(f"FIGURE {label}_leakage_mw {figures.get('leakage_power_mw', float('nan')):.3f}")
     print("PASS" if status == 0 and len(results) == len(arguments) else "FAIL")
     return status
 
