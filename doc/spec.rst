@@ -1186,8 +1186,8 @@ n+4         result registers to output, history and record         961        83
 c+1         commit register to write registers                     961        837
 c+2         write registers to macro write pins (estimate)         896        772
 e1, e2      execute registers through record read and key match    961        837
-clk, axi    registers of one domain to the other, with up to 30 ps    927        803
-            between the two domains' mean arrivals
+clk, axi    registers of one domain to the other, with up to 30    927        803
+            ps between the two domains' mean arrivals
 ==========  =====================================================  =========  =========
 
 The crossings between ``clk`` and ``axi_clk`` are timed at one ``clk``
