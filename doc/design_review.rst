@@ -665,3 +665,85 @@ for a change to the layout.
      - The plan says that the bottom row is on the grid and the rows above
        abut it.
      - floorplan check
+
+
+Review of the low-power grade
+-----------------------------
+
+One more reviewer, who saw only the requirements, the specification and the
+interface, worked the plan of release 1.4 through before any layout of it.
+The reviewer recomputed the power groups, the gated pin power, the gates'
+own power and the enable budgets and found them right, and found no fault of
+high severity. The plan was fixed as below, and the layout started after
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - Each gate was to be hung on a tree net of its own, so an SRAM's read
+       and write clocks could arrive up to about 30 ps apart (the spread of
+       release 1.2's macro pins). A commit writing word w at edge c+2 and a
+       lookup reading w at the same edge must return the old word, and no
+       timing check orders the two pins.
+     - medium
+     - Both gates of an SRAM hang on one net, side by side, and the flow
+       reports the two pins' difference for every SRAM.
+     - the layout's clock tree step (``low_power_r1``)
+   * - L-2
+     - The whole saving rests on sign-off's power check seeing the gated
+       clock nets toggle only in accessed cycles. Release 1.2's annotation
+       of 1.70068e9 toggles a second on the pins cannot tell a simulated
+       toggle count from a propagated ideal clock.
+     - medium
+     - The first layout's sign-off power and its annotation of the gated
+       pins are read before any other work on power.
+     - the first layout's sign-off (``low_power_r1``)
+   * - L-3
+     - Only the workload was said to run with the clock-edge check, not the
+       resets alone, the first cycles after them, the barrier or flushes.
+     - low
+     - The plan cites the bench record, in which every bench test ran with
+       the check on seeds 1 to 8 in both simulators.
+     - ``low_power_bench``
+   * - L-4
+     - ``wen`` is not a bare register output: the initialisation write
+       passes through the predictor reset's logic, and in scan mode
+       ``rst_n`` reaches the gate enables.
+     - low
+     - The plan says so. The shift mode's port delay on ``rst_n`` times that
+       path at the gates.
+     - sign-off timing in ``shift``
+   * - L-5
+     - Text outside the grade's section still said that the macro clocks
+       are ungated, gave the older ICGx1 figures and let every SRAM have a
+       buffer of its own.
+     - low
+     - Those passages now name the releases they hold for and point to the
+       grade's section.
+     - none (text)
+   * - L-6
+     - The grade's targets gave the macro pin limit as 350 ps, delivered by
+       300 ps, while the 350 ps includes the 50 ps assumed inside the SRAM.
+     - low
+     - The limit at the pin is 300 ps, and the hang target 265 ps.
+     - own clock tree check
+   * - L-7
+     - The interface said that every port behaves as in release 1.2 in
+       every cycle, which does not hold for ``scan_out`` in shift, since
+       the chains are stitched from the new placement.
+     - low
+     - The sentence holds for functional mode, and the chains come from the
+       grade's netlist.
+     - scan shift simulation of the grade
+   * - L-8
+     - The gate's hold at FF was excused with its SS Liberty value.
+     - low
+     - The plan quotes the FF Liberty (-11 to -32 ps).
+     - sign-off hold at FF

@@ -376,8 +376,10 @@ scan ports in shift                         4000            4000
 ==========================================  ==============  ==============
 
 The low-power grade (release 1.4) has the ports, pins, pin order and 850 MHz
-budgets of release 1.2, and every port and register behaves as in release
-1.2 in every cycle. Its macro clock gates are not seen at the ports. In scan
+budgets of release 1.2, and in functional mode every port and register
+behaves as in release 1.2 in every cycle. Its scan chains are stitched from
+its own placement, so their order, lengths and the polarity of each
+``scan_out`` come from the release 1.4 netlist. Its macro clock gates are not seen at the ports. In scan
 shift both clocks of every macro still run every cycle, and the macro
 contents are not kept across a shift, as in release 1.2.
 

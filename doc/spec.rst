@@ -120,7 +120,9 @@ Macros
 
 All 17 macros are instances of ``bpu_sram_128x64`` directly in ``bpu``:
 ``u_sram_tage1_lo`` to ``u_sram_tage4_hi``, ``u_sram_base`` and
-``u_sram_btb0_lo`` to ``u_sram_btb3_hi``. Both macro clocks are ``clk``. A read
+``u_sram_btb0_lo`` to ``u_sram_btb3_hi``. Both macro clocks are ``clk`` up to
+release 1.3, and gated copies of it in release 1.4 (section Low-power grade
+(release 1.4)). A read
 is synchronous and its data holds while ``ren_in`` is low. A write is masked
 (``mem = (mem & ~wmask) | (wdata & wmask)``). A read and a write of one word at
 one edge return the old word. We wrote the behavioural model of the macro
@@ -753,9 +755,11 @@ and the tree builder is asked for 60 ps of skew. The SRAM model gives no
 internal insertion, so we assume 50 ps inside each SRAM and reach its pins
 that much earlier than the flops. This 50 ps is an estimate.
 
-The SRAM clock pins (25 fF each) and the sensor's clock pin are ungated sinks,
-and ``ren_in`` and ``wen_in`` stop the SRAM accesses. An ICGx1 in front of an
-SRAM would give 186 ps of delay and 370 ps of slew at SS. The tree builder
+In releases 1.0 to 1.3 the SRAM clock pins (25 fF each) and the sensor's clock
+pin are ungated sinks, and ``ren_in`` and ``wen_in`` stop the SRAM accesses.
+An ICGx1 in front of an SRAM would give about 180 ps of delay and 360 ps of
+slew at SS (the figures of section Low-power grade (release 1.4), Gate size).
+Release 1.4 gates them with larger cells, and its own section says how. The tree builder
 would give these pins a tree of their own, clocked well apart from the flops,
 so they are taken off the clock net before the tree is built and hung on the
 register tree afterwards:
@@ -829,7 +833,7 @@ stripes, and it blocks M1 to M4. We write its LEF, its Liberty views (SS, TT
 and FF) and its model.
 
 * Its clock pin is hung on the register tree with the SRAMs' (section Clock
-  tree).
+  tree), behind a buffer of its own in every release.
 * ``trim`` comes from the ``TRIM`` register on ``axi_clk`` and is timed against
   the sensor's ``clk`` pin.
 * ``alert`` is a clocked output of the sensor and reaches ``droop_alert``
@@ -1459,7 +1463,10 @@ Clock gates
   from the core reset synchroniser and the barrier's clear flop, so the
   initialisation pass after a reset or a barrier writes through the same
   gates.
-* Every enable is thus a register output. The gate latches it in the low
+* Every enable is thus a register output or, for ``wen``, a register output
+  through a few gates (the initialisation write is ``init_busy`` without the
+  predictor reset, itself the OR of the synchroniser and the clear flop),
+  settled well before the low phase. The gate latches it in the low
   phase of ``clk`` before the rising edge at which the macro samples the same
   enable on ``ren_in`` or ``wen_in``, so the macro sees exactly the edges of
   its accesses, and its contents and read data are those of release 1.2 in
@@ -1480,7 +1487,9 @@ We repeated the count on release 1.4's sources (``make low-power-src``),
 whose bench also judges every macro clock rise against the enables. The
 bench passes with the same accesses, and each gated pin gives two edges an
 access in the window, 2,008 on each read pin and twice the write count on
-each write pin (``low_power_plan``). The bench ran the workload only.
+each write pin (``low_power_plan``). That count ran the workload only. The
+bench's clock check itself ran on every test of the bench and on seeds 1 to
+8 in both simulators (``low_power_bench``).
 
 Gate size
 ~~~~~~~~~
@@ -1502,7 +1511,11 @@ The gates' clock pins are held back from the tree builder, as the macro
 pins were in release 1.2, and hung on the ungated register tree after it,
 each at the net whose arrival brings its macro pin to release 1.2's target:
 the mean arrival at the flops less the 50 ps assumed inside the SRAM, and
-never later than 265 ps. The gate's delay takes the place of the BUFx12f,
+never later than 265 ps. Both gates of an SRAM hang on one net, side by
+side, so that its read and write clocks arrive together as they did behind
+one buffer in release 1.2, and a read and a write of one word at one edge
+keep returning the old word. The flow reports the two pins' difference for
+every SRAM. The gate's delay takes the place of the BUFx12f,
 which gave 44 ps at SS into the two pins of its macro. The sensor keeps its
 own buffer, as in release 1.2. In release 1.2 the macro pins arrived at
 186.2 to 216.1 ps at SS, the flops at 232.5 to 283.9 ps and the sensor at
@@ -1514,8 +1527,9 @@ Enable timing
 The gate's clock pin is reached about one gate delay (39 ps at SS) before
 the macro pin, so an enable must arrive that much earlier at the gate, and
 the gate's setup (87 ps at SS, 30 ps slews) exceeds the macro's 50 ps. Its
-hold is easier by the same delay (19 ps at FF), and we count no hold for
-the gate (its Liberty asks -28 ps at SS) where the macro needs 50 ps. The
+hold is easier by the same delay (19 ps at FF), and the gate's own hold is
+negative in its Liberty (-11 to -32 ps at FF, -13 to -54 ps at SS) where the
+macro needs 50 ps. The
 gate sits beside the macro pins, so its enable wire is taken as release
 1.2's.
 
@@ -1567,8 +1581,10 @@ target                                 release 1.2          release 1.4 (plan)
 power at TT, workload window           124.537 mW           71.8 mW expected,
                                                             at most 95 mW
 macro clock pins                       77.772 mW            25.268 mW
-insertion at every macro clock pin     216.1 ps             at most 350 ps,
-                                                            delivered by 300 ps
+insertion at every macro clock pin     216.1 ps             at most 300 ps (350
+                                                            ps less 50 ps inside
+                                                            the SRAM), hung for
+                                                            265 ps
 insertion at flops and sensor          283.9 ps, 258.8 ps   at most 350 ps
 skew in ``clk``, macro pins counted    51.4 ps              at most 80 ps
 50 ps later

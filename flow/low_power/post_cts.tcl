@@ -4,51 +4,95 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] post_cts.tcl]
 
 # SRAM CLOCK GATES ON THE REGISTER TREE
-# Each gate's clock pin joins the ungated tree at the net whose arrival, plus
-# the gate's delay, brings its SRAM pin to release 1.2's target, nearest to
-# the gate. Further passes move a gate to the net that corrects its measured
-# error at the SRAM pin.
+# The two gates of an SRAM join the ungated tree together, at the net whose
+# arrival, plus the gate's delay, brings the SRAM's pins to release 1.2's
+# target, nearest to the gates. One net for both keeps the read and write
+# clocks of an SRAM together, as its one buffer did in release 1.2, so that a
+# read and a write of one word at one edge keep their order. Further passes
+# move the pair to the net that corrects its measured mean error.
 set gate_delay 40.0
-set gate_entries {}
+set pairs {}
 foreach entry $::gate_clock_pins {
   lassign $entry gate sram pin_name root_name
-  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  dict lappend pairs "$sram $root_name" [list $gate $pin_name]
+}
+
+proc hang_pair { gates parent } {
+  foreach member $gates {
+    set input [[lindex $member 0] findITerm CLK]
+    if { [$input getNet] != "NULL" } {
+      $input disconnect
+    }
+    $input connect $parent
+  }
+}
+
+proc pair_place { gates } {
+  # mean place of the gates' clock pins
+  set sum_x 0
+  set sum_y 0
+  foreach member $gates {
+    lassign [[[lindex $member 0] findITerm CLK] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr { $sum_x / [llength $gates] }] [expr { $sum_y / [llength $gates] }]]
+}
+
+set pair_entries {}
+dict for {key gates} $pairs {
+  lassign $key sram root_name
+  lassign [pair_place $gates] x y
   lassign [nearest_tree_net $root_name $x $y [expr { $macro_target - $gate_delay }]] parent arrival
   if { $parent == {} } {
-    utl::error FLW 986 "no ungated tree net of $root_name for [$gate getName]"
+    utl::error FLW 986 "no ungated tree net of $root_name for the gates of [$sram getName]"
   }
-  [$gate findITerm CLK] connect $parent
-  lappend gate_entries [list $gate $sram $pin_name $root_name $arrival]
+  hang_pair $gates $parent
+  lappend pair_entries [list $sram $gates $root_name $parent $arrival]
 }
 estimate_parasitics -placement
 
+proc pair_arrival { sram gates } {
+  set sum 0.0
+  foreach member $gates {
+    set sum [expr { $sum + [get_property [get_pins [$sram getName]/[lindex $member 1]] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $gates] }]
+}
+
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set corrected {}
-  foreach entry $gate_entries {
-    lassign $entry gate sram pin_name root_name arrival
-    set pin_arrival [get_property [get_pins [$sram getName]/$pin_name] arrival_max_rise]
+  foreach entry $pair_entries {
+    lassign $entry sram gates root_name parent arrival
+    set pin_arrival [pair_arrival $sram $gates]
     set wanted [expr { $arrival - ($pin_arrival - $macro_target) }]
-    lassign [[$gate findITerm CLK] getAvgXY] found x y
-    lassign [nearest_tree_net $root_name $x $y $wanted] parent new_arrival
-    set input [$gate findITerm CLK]
-    if { $parent != {} && abs($pin_arrival - $macro_target) > 10.0 && [$parent getName] != [[$input getNet] getName] } {
-      $input disconnect
-      $input connect $parent
+    lassign [pair_place $gates] x y
+    lassign [nearest_tree_net $root_name $x $y $wanted] new_parent new_arrival
+    if { $new_parent != {} && abs($pin_arrival - $macro_target) > 10.0 && [$new_parent getName] != [$parent getName] } {
+      hang_pair $gates $new_parent
+      set parent $new_parent
       set arrival $new_arrival
     }
-    lappend corrected [list $gate $sram $pin_name $root_name $arrival]
+    lappend corrected [list $sram $gates $root_name $parent $arrival]
   }
-  set gate_entries $corrected
+  set pair_entries $corrected
   estimate_parasitics -placement
 }
-foreach entry $gate_entries {
-  lassign $entry gate sram pin_name
-  set pin [get_pins [$sram getName]/$pin_name]
-  utl::info FLW 987 [format "%s/%s arrives at %.1f ps (target %.0f), slew %.1f ps, gate clock %.1f ps" \
-    [$sram getName] $pin_name [get_property $pin arrival_max_rise] $macro_target [get_property $pin slew_max] \
-    [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]]
+foreach entry $pair_entries {
+  lassign $entry sram gates
+  set arrivals {}
+  foreach member $gates {
+    lassign $member gate pin_name
+    set pin [get_pins [$sram getName]/$pin_name]
+    lappend arrivals [get_property $pin arrival_max_rise]
+    utl::info FLW 987 [format "%s/%s arrives at %.1f ps (target %.0f), slew %.1f ps, gate clock %.1f ps" \
+      [$sram getName] $pin_name [get_property $pin arrival_max_rise] $macro_target [get_property $pin slew_max] \
+      [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]]
+  }
+  set spread [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
+  utl::info FLW 989 [format "%s read and write clocks %.1f ps apart" [$sram getName] $spread]
 }
-utl::info FLW 988 "[llength $gate_entries] SRAM clock gates joined the register tree"
+utl::info FLW 988 "[llength $::gate_clock_pins] SRAM clock gates joined the register tree in [llength $pair_entries] pairs"
 
 # TIMING REPAIR WITH THE SRAMS CLOCKED
 repair_timing_helper -setup
