@@ -48,6 +48,23 @@ bpu_eco,setup_slack_ns,0.023173
 bpu_eco,synth_cells,44650
 bpu_eco,timed_endpoints,60368
 bpu_eco,wire_length_um,562902
+bpu_low_power,bench_cycles,6133
+bpu_low_power,bench_lookup_rate_pct,100
+bpu_low_power,bench_power_window_end_ns,1593.48
+bpu_low_power,bench_power_window_start_ns,182.28
+bpu_low_power,cell_area_um2,8609.05
+bpu_low_power,core_area_um2,23370.1
+bpu_low_power,die_area_um2,24748.1
+bpu_low_power,excepted_endpoints,16
+bpu_low_power,exceptions,8
+bpu_low_power,hold_slack_ns,0.009255
+bpu_low_power,max_delays_ns,1.347
+bpu_low_power,period_ns,1.176
+bpu_low_power,power_mw,71.7689
+bpu_low_power,setup_slack_ns,0.086641
+bpu_low_power,synth_cells,44747
+bpu_low_power,timed_endpoints,60475
+bpu_low_power,wire_length_um,554841
 bpu_metal,bench_cycles,6133
 bpu_metal,bench_lookup_rate_pct,100
 bpu_metal,bench_power_window_end_ns,1593.48

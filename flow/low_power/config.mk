@@ -12,3 +12,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LOW_POWER_DIR)/gates.tcl
 # register tree after it.
 export PRE_CTS_TCL = $(LOW_POWER_DIR)/cts.tcl
 export POST_CTS_TCL = $(LOW_POWER_DIR)/post_cts.tcl
+
+# SPARE CELLS
+# Release 1.2's plan, with a wider search around an anchor that falls inside
+# an SRAM.
+export PRE_DETAIL_PLACE_TCL = $(LOW_POWER_DIR)/spares.tcl

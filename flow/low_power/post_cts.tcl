@@ -6,7 +6,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] p
 # SRAM CLOCK GATES ON THE REGISTER TREE
 # The two gates of an SRAM join the ungated tree together, at the net whose
 # arrival, plus the gate's delay, brings the SRAM's pins to release 1.2's
-# target, nearest to the gates. One net for both keeps the read and write
+# target, among the nets driven near the gates. One net for both keeps the read and write
 # clocks of an SRAM together, as its one buffer did in release 1.2, so that a
 # read and a write of one word at one edge keep their order. Further passes
 # move the pair to the net that corrects its measured mean error.
@@ -27,6 +27,36 @@ proc hang_pair { gates parent } {
   }
 }
 
+proc near_tree_net { root x y wanted } {
+  # The net whose driver arrival, plus 0.4 ps for each micron to the gates,
+  # comes nearest the wanted arrival, with another 0.4 ps a micron counted
+  # against it, among the nets driven within 60 um. A far driver puts a long
+  # wire on its net and delays every sink below it: at 117 um from the root
+  # buffer a pair got 280 ps of slew. The leaf nets beside the SRAMs arrive
+  # 50 to 90 ps too late, so the nearest net alone does not serve.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  set best_cost -1
+  foreach candidate $::tree_nets {
+    lassign $candidate net net_root arrival points
+    if { $net_root != $root } {
+      continue
+    }
+    foreach point $points {
+      set distance [expr { double(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / $dbu }]
+      if { $distance > 60.0 } {
+        continue
+      }
+      set cost [expr { abs($arrival + 0.4 * $distance - $wanted) + 0.4 * $distance }]
+      if { $best_cost < 0 || $cost < $best_cost } {
+        set best [list $net $arrival]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
 proc pair_place { gates } {
   # mean place of the gates' clock pins
   set sum_x 0
@@ -43,7 +73,7 @@ set pair_entries {}
 dict for {key gates} $pairs {
   lassign $key sram root_name
   lassign [pair_place $gates] x y
-  lassign [nearest_tree_net $root_name $x $y [expr { $macro_target - $gate_delay }]] parent arrival
+  lassign [near_tree_net $root_name $x $y [expr { $macro_target - $gate_delay }]] parent arrival
   if { $parent == {} } {
     utl::error FLW 986 "no ungated tree net of $root_name for the gates of [$sram getName]"
   }
@@ -67,7 +97,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
     set pin_arrival [pair_arrival $sram $gates]
     set wanted [expr { $arrival - ($pin_arrival - $macro_target) }]
     lassign [pair_place $gates] x y
-    lassign [nearest_tree_net $root_name $x $y $wanted] new_parent new_arrival
+    lassign [near_tree_net $root_name $x $y $wanted] new_parent new_arrival
     if { $new_parent != {} && abs($pin_arrival - $macro_target) > 10.0 && [$new_parent getName] != [$parent getName] } {
       hang_pair $gates $new_parent
       set parent $new_parent
