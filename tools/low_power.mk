@@ -23,7 +23,7 @@ LOW_POWER_FINAL = $(LOW_POWER_RESULTS)/6_final.odb
 LOW_POWER_DEF = $(LOW_POWER_LAYOUT_DIR)/bpu_final.def
 LOW_POWER_SPARES_EDITS = $(LOW_POWER_LAYOUT_DIR)/spares_edits.txt
 LOW_POWER_INPUTS = $(GRADE_INPUTS) flow/low_power/config.mk flow/low_power/gates.tcl flow/low_power/cts.tcl \
-  flow/low_power/post_cts.tcl
+  flow/low_power/post_cts.tcl flow/low_power/spares.tcl
 
 LOW_POWER_VARIABLES = LAYOUT_DIR=$(LOW_POWER_LAYOUT_DIR) LAYOUT_NETLIST=$(LOW_POWER_SYNTH_NETLIST) \
   LAYOUT_SDC=$(PROJECT_DIR)/constraints/func.sdc LAYOUT_CONFIG=$(PROJECT_DIR)/flow/low_power/config.mk \
