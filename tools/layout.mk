@@ -164,11 +164,12 @@ layout-report:
 # floorplan and scan targets on the placed design
 # the routing layers are checked as the flow's configuration sets them
 LAYOUT_CHECK_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+LAYOUT_CHECK_SCRIPT ?= $(PROJECT_DIR)/flow/check_floorplan.tcl
 layout_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 layout-check:
 	cd $(LAYOUT_DIR) && LAYOUT_ODB=$(LAYOUT_CHECK_ODB) \
 	  MIN_ROUTING_LAYER=$(call layout_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call layout_setting,MAX_ROUTING_LAYER) \
-	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/flow/check_floorplan.tcl
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_CHECK_SCRIPT)
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SDC by mode, and a Liberty model and SPEF for

@@ -40,7 +40,8 @@ low-power-report:
 	$(MAKE) --no-print-directory layout-report $(LOW_POWER_VARIABLES)
 
 # The floorplan check runs on a copy of the placed design without the spares,
-# as for the 950 MHz grade; the spares plan check holds those.
+# as for the 950 MHz grade; the spares plan check holds those. Its own copy
+# of the check also follows a chain through a clock inverter.
 LOW_POWER_CHECK_ODB = $(LOW_POWER_LAYOUT_DIR)/checks/3_place_without_spares.odb
 .PHONY: low-power-layout-check low-power-spares-check
 low-power-layout-check: low-power-place
@@ -49,7 +50,8 @@ low-power-layout-check: low-power-place
 	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/flow/950/without_spares.tcl \
 	  > $(dir $(LOW_POWER_CHECK_ODB))/without_spares.log 2>&1 \
 	  || { tail -5 $(dir $(LOW_POWER_CHECK_ODB))/without_spares.log; exit 1; }
-	$(MAKE) --no-print-directory layout-check $(LOW_POWER_VARIABLES) LAYOUT_CHECK_ODB=$(LOW_POWER_CHECK_ODB)
+	$(MAKE) --no-print-directory layout-check $(LOW_POWER_VARIABLES) LAYOUT_CHECK_ODB=$(LOW_POWER_CHECK_ODB) \
+	  LAYOUT_CHECK_SCRIPT=$(PROJECT_DIR)/flow/low_power/check_floorplan.tcl
 
 low-power-spares-check:
 	$(MAKE) --no-print-directory spares-check SPARES_EDITS=$(LOW_POWER_SPARES_EDITS) CHECK_DEF=$(LOW_POWER_DEF) \
