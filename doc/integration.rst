@@ -409,3 +409,28 @@ instance places differ.
 
 ``make views`` builds the grade's views beside those of the 850 MHz grade,
 in ``build/handoff/g950/``, and reads them back with the grade's periods.
+
+
+Low-power grade (release 1.4)
+-----------------------------
+
+The low-power grade is a third implementation of release 1.2's function,
+at 850 MHz, with a clock gate in front of each SRAM clock pin. It has
+release 1.2's outline, pins, pin order and SDC, so it takes release 1.2's
+slot in the chip without a change to the chip's constraints, and its ports
+behave as release 1.2's in every functional cycle (interface document,
+Ports). Its scan chains are its own, stitched from its placement.
+
+* Sign-off estimates 71.8 mW at TT over the workload run, against release
+  1.2's 124.5 mW, about 103 mA on VDD at 0.70 V. Of the difference, 52.5 mW
+  is the SRAM clock pins, which now toggle only in the cycles of their
+  accesses. The figure still rests on the assumed SRAM and sensor power and
+  on the SRAMs' typical-only view, and is an estimate.
+* Static IR drop inside the block is 0.42% at worst (run ``low_power_r1``).
+* In scan shift every SRAM clock runs every cycle, as in release 1.2, since
+  ``scan_en`` opens the gates.
+* The 950 MHz grade (release 1.3) does not carry the gates, and its power
+  stays as released.
+
+``make views`` builds the grade's views in ``build/handoff/low-power/`` and
+reads them back at 1.176 ns, with the grade's own ``spares.csv``.
