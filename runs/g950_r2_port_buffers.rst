@@ -48,3 +48,16 @@ repair no longer moved logic onto the ``commit_valid`` and ``flush_valid``
 nets. Run 2 is the grade's layout, and its settings are those of release 1.3.
 It met every target at the second attempt, so no RTL change, macro move or
 third attempt followed.
+
+Where the overflow was
+----------------------
+
+Run 2 went to detailed routing with 12 tracks of global-route overflow on M6,
+one track on each of 12 gcell edges, and this record did not say where. Read
+again from the run's congestion report (``build/g950/layout``, the database
+of the release run), 11 of them lie at x 153.3 to 155.6 um in three bands
+(y 18.2 to 18.8, 26.8 to 27.4 and 95.8 to 96.3 um), over the pin edge of the
+east inner BTB column (x 153.4 um), and one at (169.3, 20.0) um, at the pin
+edge of the east middle column. The tightest area was 96% of what detailed
+routing can fill. They were left to the detailed router, which ended with no
+violation, and sign-off's routing check passed.

@@ -51,9 +51,10 @@ each SRAM within 2.0 ps of each other (review row L-1). This database went
 on to routing and sign-off.
 
 Global routing left 21 tracks of overflow, one track on each of 21 gcell
-edges of M6 over the east channel and the BTB columns beside it (x 161.3 to
-170.4 um, y 47.9 to 65.0 um, the congestion report's boxes), where the east
-pins' M6 wires cross the channel's compare logic. We left these to the
+edges of M6 (x 161.3 to 170.4 um, y 47.9 to 65.0 um, the congestion
+report's boxes), over the east middle BTB column (``u_sram_btb3_hi`` and its
+neighbours, x 161.9 to 170.3 um) up to its pin edge, where M6, the layer of
+the east pins, also crosses the SRAMs. We left these to the
 detailed router, which ended with no violation, and sign-off's routing check
 passed.
 
