@@ -90,8 +90,9 @@ the saving that review row L-2 asked to see: each read pin in use toggles
 read pins not at all, as the plan's count says. The power figure is 0.06 mW
 under the plan's expectation of 71.829 mW. The worst setup is
 ``flush_valid`` into an ID record's clock gate (+86.6 ps), and the worst
-hold is +9.3 ps at FF in ``shift``, inside an ID record's checkpoint word
-(``checkpoint_word[49]`` to ``[46]``'s scan input).
+hold is +9.3 ps at FF in ``shift``, from ``scan_in[6]`` to a shadow BTB
+flop's scan input, and +14.1 ps at FF in ``func``, inside an ID record's
+checkpoint word (``checkpoint_word[49]`` to ``[46]``'s scan input).
 
 Power by the plan's groups (``make power-groups``)::
 
