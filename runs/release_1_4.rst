@@ -78,4 +78,6 @@ Items of the low-power grade's sign-off report in the release run (from its
 CI on a clean clone of 761d613 with an empty HOME (15 steps, the low-power
 grade's bench, mutants, early sign-off and floorplan check among them)
 passed in 23 minutes 12 seconds, while this release run took the machine's
-other cores.
+other cores. On an idle machine, after this run, CI on a clean
+clone of 9dab2b4 passed in 22 minutes 5 seconds (``ci: 15 passed, 0 failed``),
+over the 20 minutes that it aims at.
