@@ -74,3 +74,20 @@ low-power-equiv-rtl: | $(METAL_DESIGN) $(LOW_POWER_DESIGN)
 	$(call variant_reference,METAL,$(LOW_POWER_EQUIV_DIR)/release/in/golden.v,)
 	$(call low_power_equiv_job,$(LOW_POWER_EQUIV_DIR)/release,1.4 against 1.2)
 	touch $(LOW_POWER_EQUIV_DIR)/proved
+
+# PLACED NETLIST OF THE GRADE
+# As equiv-place for release 1.0: the placed netlist, with its scan chains, against the grade's RTL,
+# scan_out taken off both sides and scan_en held at 0. CI proves this netlist in place of release 1.0's.
+LOW_POWER_PLACE_ODB = $(LOW_POWER_RESULTS)/3_place.odb
+LOW_POWER_PLACE_EQUIV = $(VARIANT_BUILD)/low-power/equiv/place
+.PHONY: low-power-equiv-place
+low-power-equiv-place: low-power-place
+	rm -rf $(LOW_POWER_PLACE_EQUIV)
+	mkdir -p $(LOW_POWER_PLACE_EQUIV)/in
+	cd $(LOW_POWER_PLACE_EQUIV) && LAYOUT_ODB=$(LOW_POWER_PLACE_ODB) LAYOUT_VERILOG=$(LOW_POWER_PLACE_EQUIV)/bpu.place.v \
+	  $(NETLIST_TOOL) -exit $(PROJECT_DIR)/tools/layout_netlist.tcl > netlist.log 2>&1 || { tail -20 netlist.log; exit 1; }
+	python3 $(PROJECT_DIR)/tools/drop_output.py $(LOW_POWER_PLACE_EQUIV)/bpu.place.v $(LOW_POWER_PLACE_EQUIV)/in/net.v scan_out
+	cp -r $(LOW_POWER_SYNTH_DIR)/stages $(LOW_POWER_PLACE_EQUIV)/in/stages
+	$(call variant_reference,LOW_POWER,$(LOW_POWER_PLACE_EQUIV)/in/ref.v,--remove-port scan_out)
+	$(call equiv_job,$(LOW_POWER_PLACE_EQUIV))
+	touch $(LOW_POWER_PLACE_EQUIV)/proved
