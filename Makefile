@@ -15,11 +15,13 @@ include tools/low_power.mk
 include tools/low_power_equiv.mk
 include tools/grade.mk
 include tools/rdata.mk
+include tools/regress.mk
+include tools/r15.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: views views-readback signoff early early-950 early-low-power equiv bench bench-eco bench-metal bench-950 \
-  bench-low-power ci clean
+  bench-low-power bench-r15 ci clean
 
 # HAND-OFF VIEWS
 # The views of the routed block, each read back once: the LEF abstract against
@@ -83,9 +85,14 @@ views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
 # signed off with the release bars, then the ECO of release 1.1 is applied to
 # its database, the spare cells of release 1.2 to that of 1.1, and the metal
 # ECO of release 1.2 to the spares base, each signed off with its own
-# configuration. Each is followed by the project's own checks of what the
-# sign-off does not measure, and the views of release 1.2 are built and read
-# back. Every step runs, and the target fails if any of them failed.
+# configuration. The 950 MHz grade and the low-power grade are new
+# implementations of release 1.2's function, and release 1.5 signs off the
+# low-power grade's database with its own bench. Each is followed by the
+# project's own checks of what the sign-off does not measure, and the views of
+# release 1.2 and of both grades are built and read back. Release 1.0's flow
+# checks through placement and the low-power grade's early checks, which CI
+# runs in their place, run here too. Every step runs, and the target fails if
+# any of them failed.
 SIGNOFF_ARGS ?= --release
 ECO_SIGNOFF_CONFIG = signoff/bpu_eco.toml
 ECO_CHECKS = CHECK_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_eco \
@@ -119,6 +126,8 @@ LOW_POWER_XCHECK = XCHECK_DIR=$(PROJECT_DIR)/build/xcheck/low-power XCHECK_DESIG
 LOW_POWER_SCAN = SCAN_STAGE=low-power SCAN_ODB=$(LOW_POWER_FINAL)
 LOW_POWER_BENCH = BENCH_DESIGN=$(LOW_POWER_DESIGN) BENCH_RTL_DIR=$(LOW_POWER_SRC)/rtl \
   BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/low-power
+R15_CHECKS = CHECK_DEF=$(LOW_POWER_DEF) CHECK_FLOORPLAN_DEF=$(LOW_POWER_LAYOUT_DIR)/bpu_floorplan.def \
+  CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_1_5 CHECK_LOGS=$(PROJECT_DIR)/build/checks/r15
 
 # A dry run (make -n) runs the recipe lines that hold $(MAKE), so the sign-off
 # command in them is only printed then.
@@ -129,7 +138,7 @@ signoff: clean
 	@failed=""; \
 	echo "== release 1.0"; \
 	$(DRY_RUN)signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for step in targets xcheck "scan-sim SCAN_STAGE=final" bench-assert; do \
+	for step in targets xcheck "scan-sim SCAN_STAGE=final" bench-assert equiv-place early layout-check; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -169,9 +178,16 @@ signoff: clean
 	$(DRY_RUN)signoff run $(LOW_POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-low-power"; \
 	for step in "targets $(LOW_POWER_CHECKS)" low-power-spares-check low-power-layout-check "xcheck $(LOW_POWER_XCHECK)" \
 	  "scan-sim $(LOW_POWER_SCAN)" "bench-assert $(LOW_POWER_BENCH)" low-power-equiv-rtl low-power-equiv-synth \
-	  "rdata-equiv-release RDATA_RELEASE=low-power" power-groups views; do \
+	  "rdata-equiv-release RDATA_RELEASE=low-power" power-groups low-power-equiv-place early-low-power views; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-low-power"; \
+	done; \
+	echo "== release 1.5, the low-power grade with the bench fixes"; \
+	$(MAKE) --no-print-directory r15-src rtl-same-r15 || failed="$$failed r15"; \
+	$(DRY_RUN)signoff run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-r15"; \
+	for step in "targets $(R15_CHECKS)" "bench-assert $(R15_BENCH)" regress-r15; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-r15"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
@@ -183,20 +199,21 @@ early: place
 equiv: equiv-synth place
 	$(MAKE) equiv-place
 
+# BENCH_ONLY, when given, replaces each bench target's list of checks.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants,coverage)
 
 # the patched copy of release 1.1, in a folder of its own
 bench-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bpu_eco_bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_eco_bench
 
 # the patched copy of release 1.2, in a folder of its own
 bench-metal: metal-src
-	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bpu_metal_bench
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_metal_bench
 
 # the patched copy of the 950 MHz grade, in a folder of its own
 bench-950: g950-src
-	signoff run signoff/bpu_950.toml --only lock,design,bench,mutants --out build/signoff/bpu_950_bench
+	signoff run signoff/bpu_950.toml --only $(or $(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_950_bench
 
 # constraints and taps of the grade's placed block
 early-950: grade-place
@@ -204,26 +221,67 @@ early-950: grade-place
 
 # the patched copy of the low-power grade, in a folder of its own
 bench-low-power: low-power-src
-	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bpu_low_power_bench
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants,coverage) --out build/signoff/bpu_low_power_bench
+
+# the bench of release 1.5, in a folder of its own
+bench-r15: r15-src
+	signoff run $(R15_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bpu_1_5_bench
 
 # constraints and taps of the low-power grade's placed block
 early-low-power: low-power-place
 	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --early $(LOW_POWER_LAYOUT_DIR)/bpu_place.def \
 	  --out build/signoff/bpu_low_power.early
 
-# Every step runs, and the target fails if any of them failed.
+# CI
+# The patched sources are made first. Three lanes then run side by side, each
+# a list of steps in turn: the bench of
+# release 1.5 with its mutants and coverage; the lock, design and bench checks
+# of every released configuration, the bench with the RTL's assertions and the
+# four-state check; and the low-power grade's flow through placement with its
+# equivalence, early sign-off, floorplan check and scan shift. The mutants and
+# coverage of the released benches, and release 1.0's flow, run in make
+# signoff. Every step runs, each lane keeps its log in build/ci, and the
+# target fails if any step failed.
+CI_ONLY = lock,design,bench
+CI_LANE_CURRENT = bench-r15
+CI_LANE_RELEASED = "bench BENCH_ONLY=$(CI_ONLY)" "bench-eco BENCH_ONLY=$(CI_ONLY)" "bench-metal BENCH_ONLY=$(CI_ONLY)" \
+  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" bench-assert xcheck
+CI_LANE_FLOW = low-power-place low-power-equiv-place early-low-power low-power-layout-check \
+  "scan-sim SCAN_STAGE=low-power-place SCAN_ODB=$(LOW_POWER_RESULTS)/3_place.odb"
+CI_DIR = $(PROJECT_DIR)/build/ci
+
+# $(call ci_lane,NAME,STEPS): the steps in turn, with their times, into build/ci/NAME.log
+define ci_lane
+	( for step in $(2); do \
+	    start=$$(date +%s); \
+	    echo "ci-start $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	    echo "ci-step $$result $$(( $$(date +%s) - start )) s $${step%% *}"; \
+	  done; echo "ci-lane-done $(1)" ) > $(CI_DIR)/$(1).log 2>&1
+endef
+
 ci:
-	@failed=""; passed=0; count=0; \
-	for step in bench bench-eco bench-metal bench-950 bench-low-power bench-assert xcheck synth place equiv-place early \
-	  layout-check scan-sim early-low-power low-power-layout-check; do \
-	  echo "== $$step"; \
-	  count=$$((count + 1)); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$((count - passed)) failed"; \
-	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(call ci_lane,sources,"eco-src metal-src g950-src low-power-src r15-src"); \
+	$(call ci_lane,current,$(CI_LANE_CURRENT)) & \
+	$(call ci_lane,released,$(CI_LANE_RELEASED)) & \
+	$(call ci_lane,flow,$(CI_LANE_FLOW)) & \
+	wait; \
+	for lane in sources current released flow; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done; \
+	echo "==== steps"; \
+	grep -h '^ci-step' $(CI_DIR)/*.log; \
+	started=$$(cat $(CI_DIR)/*.log | grep -c '^ci-start'); \
+	count=$$(cat $(CI_DIR)/*.log | grep -c '^ci-step'); \
+	passed=$$(cat $(CI_DIR)/*.log | grep -c '^ci-step pass'); \
+	lanes=$$(cat $(CI_DIR)/*.log | grep -c '^ci-lane-done'); \
+	failed=$$(cat $(CI_DIR)/*.log | grep '^ci-step FAIL' | awk '{print $$5}' | tr '\n' ' '); \
+	echo "ci: $$passed passed, $$((count - passed)) failed, $$lanes of 4 lanes ended, $$(( $$(date +%s) - start )) s"; \
+	if [ $$lanes -ne 4 ] || [ $$started -ne $$count ] || [ $$count -eq 0 ] || [ $$passed -ne $$count ]; then \
+	  echo "CI FAIL: $$failed"; exit 1; fi; \
 	echo "CI PASS"
 
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
-	  build/bench_assert build/eco build/spares build/metal build/g950 build/low-power
+	  build/bench_assert build/eco build/spares build/metal build/g950 build/low-power build/r15 build/regress
