@@ -176,7 +176,7 @@ signoff: clean
 	echo "== release 1.4, low-power grade"; \
 	$(MAKE) --no-print-directory low-power-src low-power-synth low-power-final || failed="$$failed low-power"; \
 	$(DRY_RUN)signoff run $(LOW_POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-low-power"; \
-	for step in "targets $(LOW_POWER_CHECKS)" low-power-spares-check low-power-layout-check "xcheck $(LOW_POWER_XCHECK)" \
+	for step in "targets $(LOW_POWER_CHECKS)" "check-sram-clocks $(LOW_POWER_CHECKS)" low-power-spares-check low-power-layout-check "xcheck $(LOW_POWER_XCHECK)" \
 	  "scan-sim $(LOW_POWER_SCAN)" "bench-assert $(LOW_POWER_BENCH)" low-power-equiv-rtl low-power-equiv-synth \
 	  "rdata-equiv-release RDATA_RELEASE=low-power" power-groups low-power-equiv-place early-low-power views; do \
 	  echo "== $$step"; \
@@ -185,7 +185,7 @@ signoff: clean
 	echo "== release 1.5, the low-power grade with the bench fixes"; \
 	$(MAKE) --no-print-directory r15-src rtl-same-r15 || failed="$$failed r15"; \
 	$(DRY_RUN)signoff run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-r15"; \
-	for step in "targets $(R15_CHECKS)" "bench-assert $(R15_BENCH)" regress-r15; do \
+	for step in "targets $(R15_CHECKS)" "check-sram-clocks $(R15_CHECKS)" "bench-assert $(R15_BENCH)" regress-r15; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-r15"; \
 	done; \

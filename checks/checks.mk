@@ -16,12 +16,13 @@ CHECK_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
 
 # PARASITICS
 # The timing checks read exactly the source named here: signoff for the
-# slow-corner SPEF in the sign-off folder of the configuration, which must have
+# corner's SPEF in the sign-off folder of the configuration, which must have
 # been extracted from CHECK_DEF, or extract for our own extraction of that DEF.
 # A missing source fails the check rather than falling back to the other.
 CHECK_PARASITICS ?= signoff
 CHECK_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/$(basename $(notdir $(or $(SIGNOFF_CONFIG),signoff/bpu.toml)))
 CHECK_SPEF ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
+CHECK_FAST_SPEF ?= $(CHECK_SIGNOFF)/parasitics/FF.spef
 CHECK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 
 CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -31,6 +32,12 @@ CHECK_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.
     OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ss.lib
+
+# fast corner, for the checks that time both corners
+CHECK_FAST_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_FF_nldm_211120.lib.gz INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+    OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz, \
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ff.lib
 
 CHECK_ENV = CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
   CHECK_PARASITICS='$(CHECK_PARASITICS)' CHECK_SIGNOFF='$(CHECK_SIGNOFF)' CHECK_SPEF='$(CHECK_SPEF)' \
@@ -76,6 +83,22 @@ check-sensor-supply:
 
 check-utilization:
 	$(call run_check,utilization)
+
+# Each corner is a session of its own with its own log, and both always run.
+check-sram-clocks:
+	@mkdir -p $(CHECK_LOGS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "== sram_clocks $$corner"; \
+	  if [ $$corner = fast ]; then libs='$(CHECK_FAST_LIBS)'; spef='$(CHECK_FAST_SPEF)'; \
+	  else libs='$(CHECK_LIBS)'; spef='$(CHECK_SPEF)'; fi; \
+	  log=$(CHECK_LOGS)/sram_clocks_$$corner.log; \
+	  (cd $(CHECKS_ROOT) && $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SPEF="$$spef" \
+	    $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS) $(CHECKS_DIR)/sram_clocks.tcl) > $$log 2>&1; status=$$?; \
+	  grep -E '^(parasitics:|corner:|FIGURE|PASS|FAIL|miss:|Error)' $$log; \
+	  if [ $$status -ne 0 ]; then failed=1; grep -q '^FAIL' $$log || echo FAIL; fi; \
+	done; \
+	exit $$failed
 
 # SHORTFALL
 # The routed database of CHECK_DEF with its sign-off SPEF, timed against the

@@ -338,7 +338,9 @@ the 10 ns shift period.
      - 1
      - clk (shift)
      - 4000
-     - scan shift enable, 0 in functional use
+     - scan shift enable, 0 in functional use. With it high every flop
+       shifts and every SRAM clock runs, so both resets are applied after it
+       falls before the block is used again
    * - ``scan_mode``
      - in
      - 1

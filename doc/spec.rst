@@ -1482,6 +1482,10 @@ Clock gates
   run every cycle as in release 1.2, and the macro contents are not kept
   across a shift, as in release 1.2. In capture (``scan_en`` low) the gates
   follow the enables.
+* Release 1.5's bench raises ``scan_en`` for 20 cycles at the end of the
+  ``straight`` run, inside both resets, and requires every ``rclk`` and
+  ``wclk`` to rise at each edge of that window (``r15_bench``). A gate whose
+  test enable is tied low fails there.
 
 We repeated the count on release 1.4's sources (``make low-power-src``),
 whose bench also judges every macro clock rise against the enables. The
@@ -1520,6 +1524,71 @@ which gave 44 ps at SS into the two pins of its macro. The sensor keeps its
 own buffer, as in release 1.2. In release 1.2 the macro pins arrived at
 186.2 to 216.1 ps at SS, the flops at 232.5 to 283.9 ps and the sensor at
 258.8 ps (own check on the metal ECO, ``release_1_3``).
+
+Read and write clocks of one SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup that reads a macro word at the edge at which a commit writes it
+reads the old word (interface document, Where requests meet). In releases
+1.0 to 1.3 one buffer drives both clock pins of an SRAM, so the two edges
+arrive together. In this grade ``u_read_gate`` drives ``rclk`` and
+``u_write_gate`` drives ``wclk``, and the two edges can arrive apart. A
+``wclk`` edge far enough ahead of ``rclk`` would change the word before the
+read has taken it, and the read would return the new word or a mix of old
+and new bits.
+
+The macro's views do not order the two clocks. Its Liberty is one typical
+view (0.7 V, 25 C) whose tables are flat in slew and load:
+
+=======================================  ==========================
+figure                                   value
+=======================================  ==========================
+``rclk`` to ``rdata_out``                218 ps
+setup and hold of every input            50 ps each, against its
+                                         own port's clock
+minimum period of ``rclk`` and ``wclk``  157 ps
+arc between ``rclk`` and ``wclk``        none
+arc from ``wclk`` to ``rdata_out``       none
+=======================================  ==========================
+
+Our behavioural model updates both ports with nonblocking assignments. It
+returns the old word when both edges fall in one time step of the
+simulator, and the new word when ``wclk`` comes first by any amount. Neither
+view says when a read takes the word or when a write changes it.
+
+The bound is therefore the design's own. At every SRAM,
+\|arrival(``rclk``) - arrival(``wclk``)\| must be at most 10 ps, at the slow
+and at the fast corner, with nominal arrivals, propagated clocks and the
+routed block's parasitics. It is derived from the hold:
+
+* The macro takes its inputs until 50 ps after its edge, the smallest
+  figure in its view. We assume that neither port senses or changes the
+  array before it has taken its inputs, so two edges less than 50 ps apart
+  start from the same array state.
+* We hold a fifth of that, 10 ps, which is also under 5% of the 218 ps read
+  delay. The margin of 40 ps covers the parts that the view does not give
+  (the inner insertion of each clock, which we assume equal) and the on-chip
+  variation of the unshared paths. These are one ICGx8DC of 36 to 39 ps at
+  SS and a few microns of wire on each side, about 4 ps at 5% each way.
+* The bound holds both ways, although only a ``wclk`` edge ahead of
+  ``rclk`` threatens the old word.
+
+The bound rests on the macro's abstract, typical-only view, so it is an
+estimate like the macro's other figures. Both gates of an SRAM hang on one
+tree net (section Clock tree), and the project's check
+``checks/sram_clocks.tcl`` measures the difference at all 17 SRAMs, each
+corner in a session of its own with that corner's libraries. In releases
+1.0 to 1.3 both pins share one net, and the difference is that of the wire
+alone.
+
+=====================================  ===============  ===============
+figure (run ``sram_clocks``)           SS               FF
+=====================================  ===============  ===============
+largest difference                     1.4 ps           1.8 ps
+SRAM                                   ``tage1_hi``,    ``tage1_hi``,
+                                       ``wclk`` first   ``wclk`` first
+bound                                  10 ps            10 ps
+=====================================  ===============  ===============
 
 Enable timing
 ~~~~~~~~~~~~~

@@ -8,12 +8,8 @@ gds = "build/low-power/layout/results/asap7/bpu/base/6_final.gds"
 
 # RELEASE 1.5
 # The low-power grade's netlist and routed database, unchanged, with the bench
-# of release 1.5. The start is the grade's own final DEF, so that the table
-# states that nothing of the layout or its netlist has moved.
-
-[frozen]
-start = "build/low-power/layout/bpu_final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
+# of release 1.5. With the grade's own DEF as the final layout there is no
+# start to hold it to, so the configuration has no [frozen] table.
 
 # MODES
 
