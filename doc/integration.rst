@@ -434,3 +434,13 @@ Ports). Its scan chains are its own, stitched from its placement.
 
 ``make views`` builds the grade's views in ``build/handoff/low-power/`` and
 reads them back at 1.176 ns, with the grade's own ``spares.csv``.
+
+Release 1.5
+-----------
+
+Release 1.5 changes only the bench, so chip integration takes the low-power
+grade's views of release 1.4 as they are. Its bench patch adds one rule for
+the core's test controller, which the interface document now states at
+``scan_en``: with ``scan_en`` high every flop shifts and every SRAM clock
+runs, so both resets are applied after it falls and before the block is used
+again.

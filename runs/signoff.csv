@@ -14,6 +14,23 @@ bpu,setup_slack_ns,0.024781
 bpu,synth_cells,44686
 bpu,timed_endpoints,60313
 bpu,wire_length_um,561102
+bpu_1_5,bench_cycles,6133
+bpu_1_5,bench_lookup_rate_pct,100
+bpu_1_5,bench_power_window_end_ns,1593.48
+bpu_1_5,bench_power_window_start_ns,182.28
+bpu_1_5,cell_area_um2,8609.05
+bpu_1_5,core_area_um2,23370.1
+bpu_1_5,die_area_um2,24748.1
+bpu_1_5,excepted_endpoints,16
+bpu_1_5,exceptions,8
+bpu_1_5,hold_slack_ns,0.009255
+bpu_1_5,max_delays_ns,1.347
+bpu_1_5,period_ns,1.176
+bpu_1_5,power_mw,71.7689
+bpu_1_5,setup_slack_ns,0.086641
+bpu_1_5,synth_cells,44747
+bpu_1_5,timed_endpoints,60475
+bpu_1_5,wire_length_um,554841
 bpu_950,bench_cycles,6133
 bpu_950,bench_lookup_rate_pct,100
 bpu_950,bench_power_window_end_ns,1425.46
