@@ -40,3 +40,4 @@ g950_r2_port_buffers,45220,sign-off --record,+43.6,0,+33.2,+11.9,12,0,23370,5426
 release_1_3,45220,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade with sign-off --release of all five (1796e46),+43.6,0,+33.2,+11.9,12,0,23370,54260,54.11,release_1_3.rst
 low_power_r1,44747,sign-off --record,+86.6,0,+18.5,+9.3,21,0,23370,53775,53.98,low_power_r1.rst
 release_1_4,44747,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade then the low-power grade with sign-off --release of all six (c966de0),+86.6,0,+18.5,+9.3,21,0,23370,53775,53.98,release_1_4.rst
+release_1_5,44747,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade then the low-power grade then release 1.5 on the grade's database with sign-off --release of all seven (5215ef5),+86.6,0,+18.5,+9.3,21,0,23370,53775,53.98,release_1_5.rst
