@@ -19,7 +19,7 @@ to 50 in each, 8 at a time: 1,200 runs in 5 minutes. A run's own ``+seed``
 gives way to the regression's, so ``+test=random`` runs on 50 seeds too.
 The same target on the released benches of releases 1.0, 1.1, 1.2 and the
 950 MHz grade then showed since when each failure has been there. Each table
-is kept in ``runs/regress/`` as the tool printed it.
+is kept in ``tools/regress/`` as the tool printed it.
 
 .. list-table:: Released bench of release 1.4, runs passed of 50
    :header-rows: 1
@@ -189,7 +189,7 @@ grade's own DEF under ``[frozen]``; the sign-off stopped it with ``error
 run: frozen.start is the final layout itself``, and the configuration has no
 ``[frozen]`` table.
 
-``make regress-r15`` then passed every run (``bench_1_5.txt``)::
+``make regress-r15`` then passed every run (``tools/regress/bench_1_5.txt``)::
 
   +test=workload                          50/50      50/50
   +test=multi_branch                      50/50      50/50
