@@ -76,5 +76,5 @@ CI on a clean clone of 5215ef5 with an empty HOME (three lanes, 14 steps)
 passed in 13.4 minutes while this release run and two DRC draws took the
 machine's other cores. After this run, on an idle machine, CI on a clean clone of
 58602ea, whose code is the release's, passed in 6.2 minutes (372 s; lanes
-of 3.2, 6.1 and 4.0 minutes for release 1.5's bench, the released benches
+of 3.2, 6.1 and 3.9 minutes for release 1.5's bench, the released benches
 and the grade's flow).
