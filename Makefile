@@ -17,6 +17,7 @@ include tools/grade.mk
 include tools/rdata.mk
 include tools/regress.mk
 include tools/r15.mk
+include tools/compact.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci

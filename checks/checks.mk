@@ -100,6 +100,13 @@ check-sram-clocks:
 	done; \
 	exit $$failed
 
+# AREA BY CLASS
+# Area of CHECK_DEF by cell class and its wirelength by layer, for any stage.
+# A report, not one of the targets.
+.PHONY: area-classes
+area-classes:
+	$(call run_check,area_classes)
+
 # SHORTFALL
 # The routed database of CHECK_DEF with its sign-off SPEF, timed against the
 # SDC in SHORTFALL_SDC: the endpoints that fall short, by class. An analysis

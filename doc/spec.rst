@@ -1665,3 +1665,167 @@ The release 1.2 figures come from the run ``release_1_3`` (sign-off's power
 and slew, and the own clock check on the metal ECO). The BUFx12f slew is
 that of its Liberty into 50 fF at 30 ps of input slew. Every other target
 of the specification stays as in release 1.2.
+
+
+Compact grade (release 1.6)
+---------------------------
+
+Release 1.6 is a new implementation of release 1.5's design (release 1.4's
+RTL and synthesized netlist, release 1.5's bench) in a smaller outline. The
+die carries 64 of these blocks, so every square micron of the predictor is
+paid 64 times. The outline is sized at 65% starting utilization at 1.6 : 1,
+and the goal is a die of at most 20,700 um2. The ports, their edges and their
+order along each edge stay those of release 1.4, so the chip floorplan
+changes only in the pins' positions. Every other target of the specification
+holds, the power goal of at most 95 mW included. Every mask is new.
+
+Area of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The area by class of release 1.4's database (``make area-classes`` on its
+floorplan, placed and final DEF) is the base of the budget. Shares are of
+the core (23,370.1 um2). The netlist's own buffers and inverters count as
+logic, and the buffers of the scan enable tree are a class of their own.
+
+=================================  ==================  ==================  ==================
+class                              floorplan (um2)     placed (um2)        final (um2)
+=================================  ==================  ==================  ==================
+SRAMs, 17                          4,775.2             4,775.2             4,775.2
+SRAMs with 2 um halos              6,292.8             6,292.8             6,292.8
+sensor                             120.0               120.0               120.0
+sensor with its 2 um ring          224.0               224.0               224.0
+registers                          4,074.4             4,074.6             4,074.6
+clock gates                        42.3                57.1                57.1
+clock tree buffers                 0                   0                   220.7
+buffers and inverters of repair    7.0                 352.0               522.2
+scan enable tree                   0                   41.9                41.9
+logic                              3,596.6             3,603.9             3,640.6
+spares                             0                   52.0                52.0
+taps                               99.3                99.3                99.3
+instances without taps             12,615.4 (53.98%)   13,076.7 (55.95%)   13,504.3 (57.78%)
+standard cells over the free core  45.8%               48.5%               51.1%
+=================================  ==================  ==================  ==================
+
+The free core is the core less the SRAMs with their halos and the sensor
+with its ring (6,516.8 um2, since the halos of abutted SRAMs overlap and
+those at the core edge are clipped). From the floorplan to the routed block
+the instances grow by 889 um2, mostly from repair (515 um2) and the clock
+tree (221 um2).
+
+Outline
+~~~~~~~
+
+The floorplan's instance area is that of the grade's scan netlist,
+12,615.4 um2. At 65% this asks for a core of 19,408 um2. With the core 2.16
+um (eight rows) inside the die, a die of 1.6 : 1 needs a core width of 1.6
+times the core height plus 2.592 um. We round the height down to 404 rows,
+which leaves the utilization just above 65%.
+
+======================================  ====================  ====================
+quantity                                release 1.4           release 1.6
+======================================  ====================  ====================
+core, width by height (um)              194.508 x 120.150     177.120 x 109.080
+core rows and sites                     445 x 3,602           404 x 3,280
+core area (um2)                         23,370.1              19,320.5
+die, width by height (um)               198.828 x 124.470     181.440 x 113.400
+die area (um2)                          24,748.1              20,575.3
+die aspect                              1.597                 1.600
+starting utilization                    53.98%                65.30%
+free core (um2)                         16,853.3              12,803.7 (expected)
+======================================  ====================  ====================
+
+The die saves 4,172.8 um2 (16.9%) a block, 0.267 mm2 on a 64-core die, and
+stays 124.7 um2 under the goal.
+
+If placement and routing add what they added in release 1.4, the block
+reaches 67.7% after placement and 69.9% when routed, and the standard cells
+take 63.9% and 67.2% of the free core (48.5% and 51.1% in release 1.4).
+The 65% rests on three things. The SRAMs and the sensor keep their area and
+their halos, so the standard cells' density rises by 32% while the core's
+utilization rises by 21%. Release 1.4's global route used 32% of the
+routing resources (M2 to M7) with 21 tracks
+of overflow, all on M6 over one SRAM column, and a core 17% smaller with
+about 6% less wire brings that to about 37%. Release 1.4 met setup with
+86.6 ps to spare, which leaves room for the detours of a denser placement.
+At 1.6 : 1 a die of 20,700 um2 needs at least 64.9%, so the goal leaves
+little room for a looser outline.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep release 1.4's arrangement (section Floorplan), which follows
+the data flow. The tagged tables and the base table stand in the three west
+columns, beside the west channel where their tag compares and the sensor
+sit, and the BTB ways stand in the three east columns around the east
+channel. The lookup pipeline takes the fetch address from the north edge to
+every table and the prediction back to the north edge, and the commit writes
+come from the south edge, so both run through the middle of the core. Only
+the middle of the core shrinks.
+
+* Each SRAM has 210 signal pins on one 33.6 um edge, 0.16 um apart. A
+  channel between two columns that face each other serves 1,260 pins over
+  its height, and the inner columns' pins open onto the middle. These
+  counts are the same as in release 1.4, so the channels keep their widths:
+  24 um in the west (the sensor and its ring take 16 um, with 4 um of M4
+  access to the pins on each side) and 18 um in the east (at least 14 um of
+  row between the halos, which rows need for their taps).
+* The columns stand 4.14 um from the core's top and bottom (8.28 um of the
+  core's 109.08 um height is left to them), and the middle of the core
+  between the inner columns is about 84 um wide (102 um in release 1.4).
+* The SRAMs block M1 to M4, so only M5 to M7 pass over them, and M6 is the
+  only horizontal layer there. Release 1.4's 21 tracks of overflow were on
+  M6 over the east middle column, where the east channel's logic reaches the
+  middle. With more demand on less area, this is where overflow will appear
+  first, over the west and east double columns. Global routing judges it,
+  and the fix is in the run records.
+* The sensor stands R0 in the west channel at mid height (lower left corner
+  at 16.56, 51.84 um), within 25 um of the tagged-table compares around it.
+  Its 2 um ring, its M1 to M4 blockage and its own M8 and M9 straps of
+  ``VDD_SNS`` and ``VSS`` are built by the same scripts as before.
+* Pins keep their layer, shape, edge and order. Each pin's place along its
+  edge is scaled to the new edge and put on a track centre, at least two
+  tracks apart on the north, south and east edges and ten M6 tracks on the
+  west edge (``flow/compact/pins.py``). ``droop_alert`` stays in the middle
+  of the west pins, near the sensor's alert pin.
+
+Power grid, clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The grid keeps its layers, widths and pitches, so the block has fewer
+  straps of each and fewer M9 pins, and the same current. The paths from an
+  M9 pin to a load get shorter. Release 1.4 dropped 0.42% of the 2% limit,
+  and we expect about the same.
+* The clock tree keeps release 1.4's structure, with the clock pin at the
+  north centre. The farthest flop is about 10% nearer, so insertion (at most
+  350 ps, 420 ps behind the divider) and skew (at most 80 ps) keep their
+  margins.
+* The spares follow release 1.2's plan: a group on a grid of 37.8 by
+  29.97 um and groups at the tag-compare clusters. The smaller core holds
+  fewer grid groups, so about 1% of the cells stay spare and every cell has
+  a whole group within 25 um, as the spares plan check measures.
+
+Cell area
+~~~~~~~~~
+
+We keep the grade's synthesized netlist, so the RTL and its proofs stay
+release 1.5's. Recovery of cell area is left to repair. In release 1.4,
+repair added 515 um2 of buffers and inverters, and hold repair to 15 ps at
+every corner is part of it.
+
+Targets
+~~~~~~~
+
+=====================================  ===================  ===================
+target                                 release 1.4          release 1.6 (plan)
+=====================================  ===================  ===================
+die area                               24,748.1 um2         20,575.3 um2, at
+                                                            most 20,700 um2
+starting utilization                   53.98%               65.30%
+power at TT, workload window           71.769 mW            about 72 mW, at
+                                                            most 95 mW
+IR drop                                0.42%                at most 2%
+insertion at flops                     306.1 ps             at most 350 ps
+skew in ``clk``                        61.3 ps              at most 80 ps
+=====================================  ===================  ===================
+
+The release 1.4 figures come from its run ``low_power_r1``.
