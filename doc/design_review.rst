@@ -747,3 +747,99 @@ this review.
      - low
      - The plan quotes the FF Liberty (-11 to -32 ps).
      - sign-off hold at FF
+
+
+Review of the compact grade
+---------------------------
+
+One more reviewer, who saw only the requirements, the specification, the
+interface and the release's limits, worked the plan of release 1.6 through.
+The first layout of the plan ran beside the review, and its record follows
+this review. The reviewer recomputed the area budget, the outline, the
+expected utilization, the pin spacing, the channel widths, the sensor's
+place and the clock distances and found them right, apart from the figures
+below. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - Release 1.2's spare grid still has 20 points in the smaller core, not
+       fewer, and 7 of them fall on SRAMs (x = 137.4 and 175.2 um in the
+       core). No grid column crosses the east channel, whose cells are up
+       to 67 um from a grid point.
+     - high
+     - The plan now says so. The grade's hook already packs a group whose
+       point falls on an SRAM beside it, within 10.8 um, and those groups
+       serve the east channel. The flow is unchanged.
+     - spares plan check: 28 groups, 1.04%, worst 23.18 um (run
+       ``compact_r1``)
+   * - C-2
+     - The strips above and below the SRAM columns shrink from 19.35 to
+       8.28 um, so the tracks across a double column fall by about 18%
+       (2,280 to 1,877) with the same demand, where release 1.4 already had
+       21 tracks of M6 overflow. The plan named no remedy.
+     - high
+     - The plan gives the figures. The first global route had 95 tracks of
+       overflow, 93 of them on M6 over the double columns, and the run record
+       says where. It was left to the detailed router, which ended with no
+       violation.
+     - sign-off's routing and DRC checks (run ``compact_r1``)
+   * - C-3
+     - The specification's 54% starting utilization (section Core size)
+       contradicts the plan's 65%, and the utilization check would fail.
+     - medium
+     - The plan states that 54% belongs to the frozen outline and that this
+       grade's outline follows from its own die goal (at least 64.9%). The
+       utilization check and the grade's floorplan check take 65%.
+     - ``checks/utilization.tcl`` with 65%, the grade's floorplan check
+   * - C-4
+     - A margin of 4.14 um above and below the columns is 15.33 rows and off
+       the 2.16 um grid of section Floorplan.
+     - low
+     - The macro script already places the bottom row on the grid, 4.32 um
+       above the core's edge, with 3.96 um above the top row. The plan says
+       so.
+     - the floorplan of run ``compact_r1``
+   * - C-5
+     - The east columns move by 17.388 um, which is not a whole number of M5
+       tracks, so release 1.4's shifts would put their pins a quarter track
+       off.
+     - low
+     - None needed in the flow: the macro script computes each column's
+       shift from the M5 track grid. The plan says so.
+     - sign-off's routing and DRC checks
+   * - C-6
+     - The plan said that the paths from an M9 pin to a load get shorter,
+       but the M9 pitch stays 8 um. What rises is the cells' current over the
+       free core, by about 32%.
+     - low
+     - The plan gives that reason and expects at most about 0.55%.
+     - sign-off's IR drop check
+   * - C-7
+     - Pins scaled without regard to the supply straps can meet a strap's
+       track over the west outer SRAM, where M6 is the only horizontal
+       layer.
+     - low
+     - None. The pins stand at the die edge, outside the core's straps, and
+       the router reached every pin without a violation. The pin plan is
+       generated data, placed by the flow's IO hook.
+     - sign-off's routing, DRC and LVS checks
+   * - C-8
+     - The interface document and the integration notes had no paragraph on
+       release 1.6, and the supply pin count changes with the outline.
+     - low
+     - Both now have one, with the outline, the pin places and the M9 pins.
+     - the LEF read-back of the grade's views
+   * - C-9
+     - The core area is 19,320.2 um2, the free core 12,803.4 um2 and the
+       middle 84.76 um wide.
+     - low
+     - Figures corrected.
+     - none (text)

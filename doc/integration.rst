@@ -444,3 +444,32 @@ the core's test controller, which the interface document now states at
 ``scan_en``: with ``scan_en`` high every flop shifts and every SRAM clock
 runs, so both resets are applied after it falls and before the block is used
 again.
+
+Compact grade (release 1.6)
+---------------------------
+
+Release 1.6 is the low-power grade's netlist laid out in a smaller outline,
+for a chip that places 64 of these blocks. Its ports, their layers and
+shapes, the edge of each pin and the order of the pins along each edge are
+those of release 1.4, so the chip's netlist and constraints take it in
+place of release 1.4. The block's footprint and the places of its pins
+change.
+
+* The block is a rectangle of 181.440 x 113.400 um (20,575.3 um2, 1.600 to
+  1), with the core (177.120 x 109.080 um) 2.16 um inside each edge. It is
+  4,172.8 um2 smaller than release 1.4, 0.267 mm2 on a 64-block die.
+* Each pin's place along its edge is release 1.4's scaled by the new edge
+  length (0.9126 along north and south, 0.9111 along west and east) and put
+  on the centre of a track, at least two M5 tracks apart on the north and
+  south edges, two M6 tracks on the east edge and ten M6 tracks (0.640 um) on
+  the west edge. ``clk`` is at x = 91.740 um and ``rst_n`` at x = 96.108 um
+  on the north edge, within 6 um of its centre, and ``droop_alert`` at
+  y = 54.800 um on the west edge, beside the sensor. The pin plan is
+  ``flow/compact/pins.txt``.
+* The supply pins are M9 straps as before, fewer across the narrower block:
+  VDD 25, VSS 26 and ``VDD_SNS`` 2 (27, 28 and 2 in release 1.4).
+* The scan chains are stitched from the grade's placement, so their order,
+  lengths and the polarity of each ``scan_out`` are its own.
+
+``make views`` builds the grade's views in ``build/handoff/compact/`` and
+reads them back at 1.176 ns, with the grade's own ``spares.csv``.

@@ -385,6 +385,13 @@ its own placement, so their order, lengths and the polarity of each
 shift both clocks of every macro still run every cycle, and the macro
 contents are not kept across a shift, as in release 1.2.
 
+The compact grade (release 1.6) is the low-power grade's netlist in a smaller
+outline. Its ports, their edges and their order along each edge are release
+1.4's, and in functional mode every port and register behaves as in release
+1.4 in every cycle. Its pins lie at new places along each edge, and its scan
+chains are stitched from its own placement, so their order, lengths and the
+polarity of each ``scan_out`` come from its layout.
+
 The AXI handshake rows list the ready or valid that the block drives beside
 the one it receives. The resets are bounded at one ``clk`` period to the first
 synchroniser stage, with no hold requirement. The supplies ``VDD``, ``VSS`` and

@@ -1726,12 +1726,12 @@ quantity                                release 1.4           release 1.6
 ======================================  ====================  ====================
 core, width by height (um)              194.508 x 120.150     177.120 x 109.080
 core rows and sites                     445 x 3,602           404 x 3,280
-core area (um2)                         23,370.1              19,320.5
+core area (um2)                         23,370.1              19,320.2
 die, width by height (um)               198.828 x 124.470     181.440 x 113.400
 die area (um2)                          24,748.1              20,575.3
 die aspect                              1.597                 1.600
 starting utilization                    53.98%                65.30%
-free core (um2)                         16,853.3              12,803.7 (expected)
+free core (um2)                         16,853.3              12,803.4
 ======================================  ====================  ====================
 
 The die saves 4,172.8 um2 (16.9%) a block, 0.267 mm2 on a 64-core die, and
@@ -1748,7 +1748,10 @@ of overflow, all on M6 over one SRAM column, and a core 17% smaller with
 about 6% less wire brings that to about 37%. Release 1.4 met setup with
 86.6 ps to spare, which leaves room for the detours of a denser placement.
 At 1.6 : 1 a die of 20,700 um2 needs at least 64.9%, so the goal leaves
-little room for a looser outline.
+little room for a looser outline (405 rows would give 20,673 um2 at 64.98%).
+The 54% of section Core size belongs to the outline frozen with the RTL.
+This grade's outline follows from its own die goal, and its utilization
+check takes 65% at the floorplan.
 
 Floorplan
 ~~~~~~~~~
@@ -1769,15 +1772,20 @@ the middle of the core shrinks.
   24 um in the west (the sensor and its ring take 16 um, with 4 um of M4
   access to the pins on each side) and 18 um in the east (at least 14 um of
   row between the halos, which rows need for their taps).
-* The columns stand 4.14 um from the core's top and bottom (8.28 um of the
-  core's 109.08 um height is left to them), and the middle of the core
-  between the inner columns is about 84 um wide (102 um in release 1.4).
+* The columns leave 8.28 um of the core's 109.08 um height. The bottom row
+  stands on the 2.16 um grid 4.32 um above the core's bottom edge, which
+  leaves 3.96 um above the top row (8.64 and 10.71 um in release 1.4). The
+  middle of the core between the inner columns is 84.76 um wide (about
+  102 um in release 1.4). Each column's shift of less than an M5 track is
+  computed again from the track grid, as before.
 * The SRAMs block M1 to M4, so only M5 to M7 pass over them, and M6 is the
   only horizontal layer there. Release 1.4's 21 tracks of overflow were on
   M6 over the east middle column, where the east channel's logic reaches the
-  middle. With more demand on less area, this is where overflow will appear
-  first, over the west and east double columns. Global routing judges it,
-  and the fix is in the run records.
+  middle. The strips above and below the columns, where M2 and M4 also run
+  east to west, shrink from 19.35 to 8.28 um, so the horizontal tracks across
+  a double column fall by about 18% (from about 2,280 to 1,877) while the
+  demand stays. This is where overflow will appear first. Global routing
+  judges it, and the run records say where it was and what was done.
 * The sensor stands R0 in the west channel at mid height (lower left corner
   at 16.56, 51.84 um), within 25 um of the tagged-table compares around it.
   Its 2 um ring, its M1 to M4 blockage and its own M8 and M9 straps of
@@ -1792,17 +1800,23 @@ Power grid, clock tree and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The grid keeps its layers, widths and pitches, so the block has fewer
-  straps of each and fewer M9 pins, and the same current. The paths from an
-  M9 pin to a load get shorter. Release 1.4 dropped 0.42% of the 2% limit,
-  and we expect about the same.
+  straps of each and fewer M9 pins (about 22 of each net across the width
+  instead of 24), and the same current. A load is no nearer to its M9 pin,
+  since the M9 pitch stays 8 um, but the cells' current over the free core
+  rises by about 32%. The part of the drop in the rails and lower straps
+  rises with it, so we expect at most about 0.55% against release 1.4's
+  0.42%, well under the 2% limit.
 * The clock tree keeps release 1.4's structure, with the clock pin at the
   north centre. The farthest flop is about 10% nearer, so insertion (at most
   350 ps, 420 ps behind the divider) and skew (at most 80 ps) keep their
   margins.
 * The spares follow release 1.2's plan: a group on a grid of 37.8 by
-  29.97 um and groups at the tag-compare clusters. The smaller core holds
-  fewer grid groups, so about 1% of the cells stay spare and every cell has
-  a whole group within 25 um, as the spares plan check measures.
+  29.97 um and groups at the tag-compare clusters. The grid still has 20
+  points in the smaller core, and 7 of them fall on SRAMs. The grade's hook
+  packs such a group beside its SRAM, searching 10.8 um around the point,
+  which also covers the east channel that no grid column crosses. About 1%
+  of the cells stay spare, and every cell must have a whole group within
+  25 um, as the spares plan check measures.
 
 Cell area
 ~~~~~~~~~
