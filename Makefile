@@ -38,6 +38,7 @@ views: metal-layout
 	$(MAKE) --no-print-directory spares-list SPARE_LIST_DEF=$(METAL_DEF) SPARE_LIST_CSV=$(HANDOFF_DIR)/spares.csv
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory low-power-views
+	$(MAKE) --no-print-directory compact-views
 
 READBACK_DIR = $(HANDOFF_DIR)/readback
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -88,12 +89,13 @@ views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
 # ECO of release 1.2 to the spares base, each signed off with its own
 # configuration. The 950 MHz grade and the low-power grade are new
 # implementations of release 1.2's function, and release 1.5 signs off the
-# low-power grade's database with its own bench. Each is followed by the
-# project's own checks of what the sign-off does not measure, and the views of
-# release 1.2 and of both grades are built and read back. Release 1.0's flow
-# checks through placement and the low-power grade's early checks, which CI
-# runs in their place, run here too. Every step runs, and the target fails if
-# any of them failed.
+# low-power grade's database with its own bench. Release 1.6 lays the
+# low-power grade's netlist out in the compact outline. Each is followed by
+# the project's own checks of what the sign-off does not measure, and the
+# views of release 1.2, of both grades and of the compact grade are built and
+# read back. The flow checks through placement of release 1.0 and of the
+# low-power grade, which CI runs for the compact grade, run here too. Every
+# step runs, and the target fails if any of them failed.
 SIGNOFF_ARGS ?= --release
 ECO_SIGNOFF_CONFIG = signoff/bpu_eco.toml
 ECO_CHECKS = CHECK_DEF=$(ECO_LAYOUT_DIR)/bpu_final.def CHECK_SIGNOFF=$(PROJECT_DIR)/build/signoff/bpu_eco \
@@ -179,7 +181,7 @@ signoff: clean
 	$(DRY_RUN)signoff run $(LOW_POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-low-power"; \
 	for step in "targets $(LOW_POWER_CHECKS)" "check-sram-clocks $(LOW_POWER_CHECKS)" low-power-spares-check low-power-layout-check "xcheck $(LOW_POWER_XCHECK)" \
 	  "scan-sim $(LOW_POWER_SCAN)" "bench-assert $(LOW_POWER_BENCH)" low-power-equiv-rtl low-power-equiv-synth \
-	  "rdata-equiv-release RDATA_RELEASE=low-power" power-groups low-power-equiv-place early-low-power views; do \
+	  "rdata-equiv-release RDATA_RELEASE=low-power" power-groups low-power-equiv-place early-low-power; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-low-power"; \
 	done; \
@@ -189,6 +191,15 @@ signoff: clean
 	for step in "targets $(R15_CHECKS)" "check-sram-clocks $(R15_CHECKS)" "bench-assert $(R15_BENCH)" regress-r15; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-r15"; \
+	done; \
+	echo "== release 1.6, compact grade"; \
+	$(MAKE) --no-print-directory compact-pins compact-final || failed="$$failed compact"; \
+	$(DRY_RUN)signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-compact"; \
+	for step in "targets $(COMPACT_CHECKS)" "check-sram-clocks $(COMPACT_CHECKS)" compact-spares-check \
+	  compact-layout-check "scan-sim $(COMPACT_SCAN)" compact-equiv-place early-compact power-groups-compact \
+	  compact-area regress-gates-compact views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-compact"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
@@ -202,19 +213,19 @@ equiv: equiv-synth place
 
 # BENCH_ONLY, when given, replaces each bench target's list of checks.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants,coverage)
+	signoff run $(SIGNOFF_CONFIG) --only $(if $(BENCH_ONLY),$(BENCH_ONLY),lock,design,bench,mutants,coverage)
 
 # the patched copy of release 1.1, in a folder of its own
 bench-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_eco_bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(if $(BENCH_ONLY),$(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_eco_bench
 
 # the patched copy of release 1.2, in a folder of its own
 bench-metal: metal-src
-	signoff run $(METAL_SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_metal_bench
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(if $(BENCH_ONLY),$(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_metal_bench
 
 # the patched copy of the 950 MHz grade, in a folder of its own
 bench-950: g950-src
-	signoff run signoff/bpu_950.toml --only $(or $(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_950_bench
+	signoff run signoff/bpu_950.toml --only $(if $(BENCH_ONLY),$(BENCH_ONLY),lock,design,bench,mutants) --out build/signoff/bpu_950_bench
 
 # constraints and taps of the grade's placed block
 early-950: grade-place
@@ -222,7 +233,7 @@ early-950: grade-place
 
 # the patched copy of the low-power grade, in a folder of its own
 bench-low-power: low-power-src
-	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only $(or $(BENCH_ONLY),lock,design,bench,mutants,coverage) --out build/signoff/bpu_low_power_bench
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only $(if $(BENCH_ONLY),$(BENCH_ONLY),lock,design,bench,mutants,coverage) --out build/signoff/bpu_low_power_bench
 
 # the bench of release 1.5, in a folder of its own
 bench-r15: r15-src
@@ -237,18 +248,19 @@ early-low-power: low-power-place
 # The patched sources are made first. Three lanes then run side by side, each
 # a list of steps in turn: the bench of
 # release 1.5 with its mutants and coverage; the lock, design and bench checks
-# of every released configuration, the bench with the RTL's assertions and the
-# four-state check; and the low-power grade's flow through placement with its
-# equivalence, early sign-off, floorplan check and scan shift. The mutants and
-# coverage of the released benches, and release 1.0's flow, run in make
-# signoff. Every step runs, each lane keeps its log in build/ci, and the
+# of every released configuration and the lock and design checks of the
+# compact grade, the bench with the RTL's assertions and the four-state check;
+# and the compact grade's flow through placement with its equivalence, early
+# sign-off, floorplan check and scan shift. The mutants and coverage of the
+# released benches, and the flows of release 1.0 and the low-power grade, run
+# in make signoff. Every step runs, each lane keeps its log in build/ci, and the
 # target fails if any step failed.
 CI_ONLY = lock,design,bench
 CI_LANE_CURRENT = bench-r15
 CI_LANE_RELEASED = "bench BENCH_ONLY=$(CI_ONLY)" "bench-eco BENCH_ONLY=$(CI_ONLY)" "bench-metal BENCH_ONLY=$(CI_ONLY)" \
-  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" bench-assert xcheck
-CI_LANE_FLOW = low-power-place low-power-equiv-place early-low-power low-power-layout-check \
-  "scan-sim SCAN_STAGE=low-power-place SCAN_ODB=$(LOW_POWER_RESULTS)/3_place.odb"
+  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" bench-compact bench-assert xcheck
+CI_LANE_FLOW = compact-place compact-equiv-place early-compact compact-layout-check \
+  "scan-sim SCAN_STAGE=compact-place SCAN_ODB=$(COMPACT_RESULTS)/3_place.odb"
 CI_DIR = $(PROJECT_DIR)/build/ci
 
 # $(call ci_lane,NAME,STEPS): the steps in turn, with their times, into build/ci/NAME.log

@@ -39,7 +39,8 @@ CHECK_FAST_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_FF_nldm_211120
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ff.lib
 
-CHECK_ENV = CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
+CHECK_UTILIZATION_PCT ?= 54
+CHECK_ENV = CHECK_UTILIZATION_PCT='$(CHECK_UTILIZATION_PCT)' CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
   CHECK_PARASITICS='$(CHECK_PARASITICS)' CHECK_SIGNOFF='$(CHECK_SIGNOFF)' CHECK_SPEF='$(CHECK_SPEF)' \
   CHECK_RCX='$(CHECK_RCX)' CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)'
 
@@ -127,8 +128,13 @@ shortfall:
 # and 0.4 mW for the sensor; the 950 MHz grade's is shown, not checked.
 POWER_GROUPS = release_1.2=$(CHECKS_ROOT)/build/signoff/bpu_metal,34.4 grade_950=$(CHECKS_ROOT)/build/signoff/bpu_950 \
   low_power=$(CHECKS_ROOT)/build/signoff/bpu_low_power,34.4
-.PHONY: power-groups
+.PHONY: power-groups power-groups-compact
 power-groups:
 	@mkdir -p $(CHECK_LOGS)
 	python3 $(CHECKS_DIR)/power_groups.py $(POWER_GROUPS) > $(CHECK_LOGS)/power_groups.txt 2>&1; status=$$?; \
 	  cat $(CHECK_LOGS)/power_groups.txt; exit $$status
+
+# the low-power grade beside the compact grade
+power-groups-compact:
+	$(MAKE) --no-print-directory power-groups CHECK_LOGS=$(CHECK_LOGS)/compact POWER_GROUPS="low_power=$(CHECKS_ROOT)/build/signoff/bpu_low_power,34.4 \
+	  compact=$(CHECKS_ROOT)/build/signoff/bpu_compact,34.4"

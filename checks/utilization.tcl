@@ -42,8 +42,10 @@ set floorplan_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
 set misses {}
 set tolerance [limit UTILIZATION_TOLERANCE_PCT 1.0]
-if { abs($utilization - 54.0) > $tolerance } {
-  lappend misses [format "utilization %.2f%% is not within %g points of 54%%" $utilization $tolerance]
+# 54% for the outline frozen with the RTL, 65% for the compact grade
+set planned [expr { [info exists ::env(CHECK_UTILIZATION_PCT)] ? $::env(CHECK_UTILIZATION_PCT) : 54.0 }]
+if { abs($utilization - $planned) > $tolerance } {
+  lappend misses [format "utilization %.2f%% is not within %g points of %g%%" $utilization $tolerance $planned]
 }
 set aspect_tolerance [limit ASPECT_TOLERANCE 0.01]
 if { abs($aspect - 1.6) > 1.6 * $aspect_tolerance } {

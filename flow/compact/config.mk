@@ -17,3 +17,8 @@ export POST_IO_PLACEMENT_TCL = $(COMPACT_DIR)/io_status.tcl
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/place.tcl
 export DONT_BUFFER_PORTS = 1
+
+# CLOCK TREE
+# SRAM gate pairs that the low-power grade's hook leaves off target get a
+# buffer of their own (post_cts.tcl).
+export POST_CTS_TCL = $(COMPACT_DIR)/post_cts.tcl

@@ -1,10 +1,13 @@
 """Writes the pin plan of the compact outline from release 1.4's pin plan.
 
-Each signal pin keeps its layer, shape, status and edge. Its place along the
-edge is scaled by the ratio of the new edge to the old and put on the centre
-of a routing track of its layer; a pin that would come closer to the one
-before it than the smallest spacing of its edge moves on to the next free
-track, so the order along every edge is the old one. Usage:
+Each signal pin keeps its layer, shape, status and edge. On the north, south
+and east edges its place along the edge is scaled by the ratio of the new
+edge to the old and put on the centre of a routing track of its layer; a pin
+that would come closer to the one before it than the smallest spacing of its
+edge moves on to the next free track, so the order along every edge is the
+old one. The west pins keep release 1.4's pitch of eleven M6 tracks, in the
+same order, with droop_alert on the track nearest the sensor's alert pin.
+Usage:
 
     python3 flow/compact/pins.py OLD_PLAN NEW_PLAN
 
@@ -18,8 +21,12 @@ NEW_DIE = (181440, 113400)
 # track origin and pitch of the layers the pins use (DEF units)
 TRACKS = {"M5": (12, 48), "M6": (16, 64)}
 # smallest spacing of pin centres along each edge (DEF units): two M5 tracks
-# on north and south, two M6 tracks on east, ten M6 tracks on west
-SPACING = {"N": 96, "S": 96, "E": 128, "W": 640}
+# on north and south, two M6 tracks on east
+SPACING = {"N": 96, "S": 96, "E": 128}
+# west edge: eleven M6 tracks apart, centred on the sensor's alert pin
+# (the sensor's lower left corner at y = 51.84 um plus the pin's 4.044 um)
+WEST_PITCH = 11 * 64
+ALERT_Y = 51840 + 4044
 
 
 def read(path):
@@ -62,15 +69,20 @@ def main():
         pins = sorted((row for row in rows if edge(row) == side),
                       key=lambda row: (row[2] + row[4]) if along_x else (row[3] + row[5]))
         last = None
-        for name, layer, x1, y1, x2, y2, status in pins:
+        if side == "W":
+            alert = [row[0] for row in pins].index("droop_alert")
+            first = snap(ALERT_Y, "M6") - alert * WEST_PITCH
+        for index, (name, layer, x1, y1, x2, y2, status) in enumerate(pins):
             if along_x:
                 centre, size, across = (x1 + x2) / 2, x2 - x1, (y1, y2)
                 centre = snap(centre * scale_x, layer)
+            elif side == "W":
+                centre, size, across = first + index * WEST_PITCH, y2 - y1, (x1, x2)
             else:
                 centre, size, across = (y1 + y2) / 2, y2 - y1, (x1, x2)
                 centre = snap(centre * scale_y, layer)
             pitch = TRACKS[layer][1]
-            while last is not None and centre - last < SPACING[side]:
+            while side != "W" and last is not None and centre - last < SPACING[side]:
                 centre += pitch
             last = centre
             low, high = centre - size // 2, centre + size - size // 2
@@ -82,7 +94,7 @@ def main():
             else:
                 depth = across[1] - across[0]
                 box = (0, low, depth, high) if side == "W" else (NEW_DIE[0] - depth, low, NEW_DIE[0], high)
-                if high > NEW_DIE[1] - 500:
+                if low < 2000 or high > NEW_DIE[1] - 2000:
                     raise SystemExit(f"pin {name} runs past the {side} edge")
             out.append((name, layer) + box + (status,))
     if len(out) != len(rows):

@@ -4,8 +4,10 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] g
 # In the compact outline the timing-driven repairs of global placement took
 # the buffer of axi_rst_n away and hung an inverter and logic on the port net,
 # which the clock-tree hook then refused. The ports are therefore buffered
-# here, and each port net and its buffer are held from the start. The flow's
-# own port buffering is off (DONT_BUFFER_PORTS).
+# here and each port net is held from the start, so that no repair can take a
+# buffer away or hang logic on a port, while repair may still size the
+# buffers (the buffer of droop_alert needs it). The flow's own port buffering
+# is off (DONT_BUFFER_PORTS).
 set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports
@@ -25,11 +27,10 @@ foreach bterm [$block getBTerms] {
   if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
     continue
   }
-  $inst setDoNotTouch 1
   $net setDoNotTouch 1
   incr held
 }
 if { $held < 500 } {
   utl::error FLW 1031 "only $held port buffers found after port buffering"
 }
-utl::info FLW 1032 "$held port buffers held from global placement on"
+utl::info FLW 1032 "$held port nets held from global placement on"
