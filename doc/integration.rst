@@ -458,14 +458,15 @@ change.
 * The block is a rectangle of 181.440 x 113.400 um (20,575.3 um2, 1.600 to
   1), with the core (177.120 x 109.080 um) 2.16 um inside each edge. It is
   4,172.8 um2 smaller than release 1.4, 0.267 mm2 on a 64-block die.
-* Each pin's place along its edge is release 1.4's scaled by the new edge
-  length (0.9126 along north and south, 0.9111 along west and east) and put
-  on the centre of a track, at least two M5 tracks apart on the north and
-  south edges, two M6 tracks on the east edge and ten M6 tracks (0.640 um) on
-  the west edge. ``clk`` is at x = 91.740 um and ``rst_n`` at x = 96.108 um
-  on the north edge, within 6 um of its centre, and ``droop_alert`` at
-  y = 54.800 um on the west edge, beside the sensor. The pin plan is
-  ``flow/compact/pins.txt``.
+* On the north, south and east edges each pin's place along its edge is
+  release 1.4's scaled by the new edge length (0.9126 along north and south,
+  0.9111 along east) and put on the centre of a track, at least two M5
+  tracks apart on the north and south edges and two M6 tracks on the east
+  edge. The west pins stand 0.704 um apart as before, from y = 15.760 to
+  96.016 um, with ``droop_alert`` at y = 55.888 um, the height of the
+  sensor's alert pin. ``clk`` is at x = 91.740 um and ``rst_n`` at
+  x = 96.108 um on the north edge, within 6 um of its centre. The pin plan
+  is ``flow/compact/pins.txt``.
 * The supply pins are M9 straps as before, fewer across the narrower block:
   VDD 25, VSS 26 and ``VDD_SNS`` 2 (27, 28 and 2 in release 1.4).
 * The scan chains are stitched from the grade's placement, so their order,

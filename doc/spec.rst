@@ -1790,11 +1790,13 @@ the middle of the core shrinks.
   at 16.56, 51.84 um), within 25 um of the tagged-table compares around it.
   Its 2 um ring, its M1 to M4 blockage and its own M8 and M9 straps of
   ``VDD_SNS`` and ``VSS`` are built by the same scripts as before.
-* Pins keep their layer, shape, edge and order. Each pin's place along its
-  edge is scaled to the new edge and put on a track centre, at least two
-  tracks apart on the north, south and east edges and ten M6 tracks on the
-  west edge (``flow/compact/pins.py``). ``droop_alert`` stays in the middle
-  of the west pins, near the sensor's alert pin.
+* Pins keep their layer, shape, edge and order. On the north, south and
+  east edges each pin's place along its edge is scaled to the new edge and
+  put on a track centre, at least two tracks apart. The west pins keep the
+  rule of section Pins, one every eleventh M6 track (0.704 um) in name order
+  with ``droop_alert`` at the height of the sensor's alert pin (y = 55.888
+  um), since the 80.3 um that they take fit the new edge
+  (``flow/compact/pins.py``).
 
 Power grid, clock tree and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

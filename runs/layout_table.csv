@@ -41,3 +41,7 @@ release_1_3,45220,clean rebuild of 1.0 then 1.1 then the spares base then the me
 low_power_r1,44747,sign-off --record,+86.6,0,+18.5,+9.3,21,0,23370,53775,53.98,low_power_r1.rst
 release_1_4,44747,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade then the low-power grade with sign-off --release of all six (c966de0),+86.6,0,+18.5,+9.3,21,0,23370,53775,53.98,release_1_4.rst
 release_1_5,44747,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade then the low-power grade then release 1.5 on the grade's database with sign-off --release of all seven (5215ef5),+86.6,0,+18.5,+9.3,21,0,23370,53775,53.98,release_1_5.rst
+compact_r1,44747,sign-off (record missing),+54.6,0,+18.5,+11.0,95,0,19320,54539,65.30,compact_r1.rst
+compact_r2,44747,sign-off (record missing),+44.2,0,+34.2,+10.5,86,0,19320,53684,65.30,compact_r2.rst
+compact_r3,44747,sign-off --record,+71.0,0,+23.4,+6.9,145,0,19320,53691,65.30,compact_r3.rst
+compact_r4,44747,sign-off --record,+27.1,0,+30.3,+14.4,62,0,19320,54037,65.30,compact_r4.rst

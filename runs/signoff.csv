@@ -48,6 +48,23 @@ bpu_950,setup_slack_ns,0.043629
 bpu_950,synth_cells,45220
 bpu_950,timed_endpoints,60373
 bpu_950,wire_length_um,567555
+bpu_compact,bench_cycles,6133
+bpu_compact,bench_lookup_rate_pct,100
+bpu_compact,bench_power_window_end_ns,1593.48
+bpu_compact,bench_power_window_start_ns,182.28
+bpu_compact,cell_area_um2,8610.06
+bpu_compact,core_area_um2,19320.2
+bpu_compact,die_area_um2,20575.3
+bpu_compact,excepted_endpoints,16
+bpu_compact,exceptions,8
+bpu_compact,hold_slack_ns,0.014351
+bpu_compact,max_delays_ns,1.347
+bpu_compact,period_ns,1.176
+bpu_compact,power_mw,71.8811
+bpu_compact,setup_slack_ns,0.027126
+bpu_compact,synth_cells,44747
+bpu_compact,timed_endpoints,60475
+bpu_compact,wire_length_um,518612
 bpu_eco,bench_cycles,6133
 bpu_eco,bench_lookup_rate_pct,100
 bpu_eco,bench_power_window_end_ns,1593.48
