@@ -37,7 +37,10 @@ def read_note(run):
 # A window's GDS holds every shape that touches the window, so long straps and
 # whole cells on its edges reach beyond it. Each small shape votes for the cell
 # of the grid that holds its centre; the window is the cell with more than half
-# of the votes and a third more than the next one.
+# of the votes and a third more than the next one. Where a dense column of
+# shapes in the halo splits the vote (an SRAM's pin edge beside a window of
+# the compact grade), the window is the cell that holds the middle of the
+# span of the centres, if that span is no wider than a cell and its halo.
 def extent(layout):
     top = layout.top_cell()
     die = None
@@ -69,6 +72,15 @@ def vote(xs, ys, grid):
     return best, ranked[:3]
 
 
+def span_cell(xs, ys, grid):
+    columns, rows, width, height = grid
+    if max(xs) - min(xs) > width + 2 * HALO_UM or max(ys) - min(ys) > height + 2 * HALO_UM:
+        return None
+    x = (max(xs) + min(xs)) / 2
+    y = (max(ys) + min(ys)) / 2
+    return min(int(x // width), columns - 1), min(int(y // height), rows - 1)
+
+
 def windows_of(run):
     status, drawn, total = read_note(run)
     folder = run / "drc"
@@ -94,6 +106,8 @@ def windows_of(run):
             fail(f"{path}: a {columns} x {rows} grid of the die is not the report's {total} windows")
         grid = (columns, rows, die.width() / columns, die.height() / rows)
         cell, ranked = vote(xs, ys, grid)
+        if cell is None:
+            cell = span_cell(xs, ys, grid)
         if cell is None:
             fail(f"{path}: no window holds most of its {len(xs)} small shapes: {ranked}")
         column, row = cell
