@@ -1,6 +1,8 @@
 # Holds a placed design of the compact grade and the flow's settings to the
 # floorplan and scan targets, with the compact outline's 65% at the floorplan.
-# Every failed rule is reported, and the script exits 1 if any failed.
+# Every failed rule is reported, and the script exits 1 if any failed. This is
+# the low-power grade's check with that one target changed, since the grade's
+# file stays as released.
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
