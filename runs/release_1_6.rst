@@ -44,7 +44,8 @@ ran and passed here.
 ``make ci`` on a clean clone of 3632af3 with an empty HOME, beside this run
 and four DRC draws, passed its 15 steps in 12.0 minutes (``ci: 15 passed,
 0 failed, 4 of 4 lanes ended, 718 s``); the longest lane was the released
-benches.
+benches. On an idle machine a clean clone of 8c0520a, the release's code
+with these records, passed the same 15 steps in 6.1 minutes (368 s).
 
 Sign-off's DRC draws on the grade's database, 29 of them beside the record
 and release runs, reach 185 of the 188 windows that hold standard cells
