@@ -35,7 +35,7 @@ PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 SENSOR_LEF ?= $(PROJECT_DIR)/views/droop_sensor.lef
 LAYOUT_LEFS = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef $(SENSOR_LEF)
+  $(PLATFORM_LEF_DIR)/$(SRAM_MASTER).lef $(SENSOR_LEF)
 
 LAYOUT_DEF = $(PROJECT_DIR)/tools/layout_def.tcl
 LAYOUT_PICTURE = $(PROJECT_DIR)/tools/layout_picture.tcl
@@ -188,7 +188,7 @@ view_role_tt = typical
 view_role_ff = fast
 view_libs_ss = $(call layout_setting,SLOW_LIB_FILES)
 view_libs_ff = $(call layout_setting,FAST_LIB_FILES)
-view_libs_tt = $(call layout_setting,TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+view_libs_tt = $(call layout_setting,TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SRAM_MASTER).lib \
   $(PROJECT_DIR)/views/droop_sensor_tt.lib
 VIEW_SDC = $(HANDOFF_DIR)/models/func_models.sdc
 LAYOUT_VIEWS_SCRIPT = $(PROJECT_DIR)/tools/layout_views.tcl

@@ -17,7 +17,7 @@ XCHECK_SRC ?=
 XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))')
 XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_FILES = $(XCHECK_SRC)tb/bpu_tb_pkg.sv $(XCHECK_RTL) $(XCHECK_SRC)model/droop_sensor.sv \
-  $(XCHECK_SRC)model/fakeregfile_128x64.sv tests/xcheck/bpu_xcheck_tb.sv
+  $(XCHECK_SRC)model/$(SRAM_MASTER).sv tests/xcheck/bpu_xcheck_tb.sv
 XCHECK_ARGS ?=
 
 # A pass leaves a file, which stands until the stamp of the sources and arguments is newer.

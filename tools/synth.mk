@@ -29,6 +29,10 @@ SENSOR_SLOW_LIB = views/droop_sensor_ss.lib
 SYNTH_DIR = $(PROJECT_DIR)/build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bpu.synth.v
 
+# The SRAM macro of the design; the 64-word derivative sets fakeregfile_64x64.
+SRAM_MASTER ?= fakeregfile_128x64
+export SRAM_MASTER
+
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -36,7 +40,7 @@ SYNTH_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(PROJECT_DIR)/$(SENSOR_SLOW_LIB)
+  $(ASAP7_LIB_DIR)/$(SRAM_MASTER).lib $(PROJECT_DIR)/$(SENSOR_SLOW_LIB)
 
 .PHONY: synth equiv-synth equiv-place
 

@@ -16,7 +16,7 @@ foreach vt {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/$::env(SRAM_MASTER).lib
 read_liberty views/droop_sensor_ss.lib
 
 # CELL CHOICE
