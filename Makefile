@@ -18,6 +18,7 @@ include tools/rdata.mk
 include tools/regress.mk
 include tools/r15.mk
 include tools/compact.mk
+include tools/rf64.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
@@ -72,7 +73,7 @@ $(READBACK_DIR)/timing_%.record: $(addprefix $(HANDOFF_DIR)/,bpu.v bpu_%.spef fu
   $(READBACK_STAMP)
 	$(call read_back,HANDOFF_LIBS="$(filter-out %/droop_sensor_$*.lib,$(view_libs_$*)) $(HANDOFF_DIR)/droop_sensor_$*.lib" \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/bpu.v HANDOFF_SPEF=$(HANDOFF_DIR)/bpu_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/func.sdc \
-	  HANDOFF_CORNER=$* HANDOFF_RECORD=$(READBACK_DIR)/timing_$*.txt HANDOFF_PATHS=$(READBACK_DIR)/paths_$*.rpt \
+	  HANDOFF_CORNER=$* HANDOFF_SRAM_MASTER=$(SRAM_MASTER) HANDOFF_RECORD=$(READBACK_DIR)/timing_$*.txt HANDOFF_PATHS=$(READBACK_DIR)/paths_$*.rpt \
 	  sta -no_splash -exit $(PROJECT_DIR)/checks/handoff_timing.tcl)
 
 $(READBACK_DIR)/liberty_%.record: $(addprefix $(HANDOFF_DIR)/,bpu_%.lib droop_sensor_%.lib bpu.v) \

@@ -77,7 +77,7 @@ proc cell_class { inst } {
   set type [$master getType]
   regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} cell
   if { $type == "BLOCK" } {
-    return [dict get {fakeregfile_128x64 sram droop_sensor sensor} $cell]
+    return [dict get [dict create $::env(CHECK_SRAM_MASTER) sram droop_sensor sensor] $cell]
   }
   if { [regexp {^spare_g[0-9]+_} [$inst getName]] } {
     return spare

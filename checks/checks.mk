@@ -25,22 +25,25 @@ CHECK_SPEF ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
 CHECK_FAST_SPEF ?= $(CHECK_SIGNOFF)/parasitics/FF.spef
 CHECK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 
+# the SRAM macro of the design under check
+CHECK_SRAM_MASTER ?= fakeregfile_128x64
+
 CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef $(CHECKS_ROOT)/views/droop_sensor.lef
+  $(CHECK_PLATFORM)/lef/$(CHECK_SRAM_MASTER).lef $(CHECKS_ROOT)/views/droop_sensor.lef
 CHECK_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
     OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
-  $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ss.lib
+  $(CHECK_PLATFORM)/lib/NLDM/$(CHECK_SRAM_MASTER).lib $(CHECKS_ROOT)/views/droop_sensor_ss.lib
 
 # fast corner, for the checks that time both corners
 CHECK_FAST_LIBS ?= $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_FF_nldm_211120.lib.gz INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
     OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz, \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
-  $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_ROOT)/views/droop_sensor_ff.lib
+  $(CHECK_PLATFORM)/lib/NLDM/$(CHECK_SRAM_MASTER).lib $(CHECKS_ROOT)/views/droop_sensor_ff.lib
 
 CHECK_UTILIZATION_PCT ?= 54
-CHECK_ENV = CHECK_UTILIZATION_PCT='$(CHECK_UTILIZATION_PCT)' CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
+CHECK_ENV = CHECK_SRAM_MASTER='$(CHECK_SRAM_MASTER)' CHECK_UTILIZATION_PCT='$(CHECK_UTILIZATION_PCT)' CHECK_DEF='$(CHECK_DEF)' CHECK_FLOORPLAN_DEF='$(CHECK_FLOORPLAN_DEF)' CHECK_SDC='$(CHECK_SDC)' \
   CHECK_PARASITICS='$(CHECK_PARASITICS)' CHECK_SIGNOFF='$(CHECK_SIGNOFF)' CHECK_SPEF='$(CHECK_SPEF)' \
   CHECK_RCX='$(CHECK_RCX)' CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)'
 

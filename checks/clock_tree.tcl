@@ -41,7 +41,7 @@ set domains {}
 set count [dict create flop 0 axi_flop 0 sram 0 sensor 0]
 dict for {name pin} $sinks {
   set master [get_property [$pin instance] ref_name]
-  if { $master == "fakeregfile_128x64" } {
+  if { $master == $::env(CHECK_SRAM_MASTER) } {
     set kind sram
   } elseif { $master == "droop_sensor" } {
     set kind sensor

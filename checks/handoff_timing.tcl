@@ -107,7 +107,7 @@ foreach clock {clk axi_clk} {
 proc meets_sram { path } {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if { [get_property [get_cells -of_objects $pin] ref_name] == "fakeregfile_128x64" } {
+    if { [get_property [get_cells -of_objects $pin] ref_name] == $::env(HANDOFF_SRAM_MASTER) } {
       return 1
     }
   }
@@ -143,7 +143,7 @@ puts $record "period_sram $period_sram"
 close $record
 puts "port paths that meet an SRAM: $through; worst register path meets an SRAM: [lindex {no yes} $period_sram]"
 
-set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+set srams [get_cells -filter "ref_name == $::env(HANDOFF_SRAM_MASTER)" *]
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 foreach {label side objects} [list from -from $srams to -to $sram_inputs] {
   foreach path [find_timing_paths $side $objects -path_delay max -group_path_count 1] {

@@ -18,7 +18,8 @@ import sys
 
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 LEFS = [os.path.join(LEF_DIR, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-SRAM = "fakeregfile_128x64"
+# the SRAM macros of the released designs and of the 64-word derivative
+SRAMS = ("fakeregfile_128x64", "fakeregfile_64x64")
 SRAM_CLOCK_PINS = ("rclk", "wclk")
 
 POWER_GROUPS = [
@@ -65,7 +66,7 @@ def clock_pin_energy(folder):
     # mean of the rise and fall energies (pJ) of the SRAM's clock pins
     for path in sorted(glob.glob(os.path.join(folder, "power", "macro*.lib"))):
         text = open(path).read()
-        if not re.search(r'cell\s*\(\s*"?%s"?\s*\)' % SRAM, text):
+        if not any(re.search(r'cell\s*\(\s*"?%s"?\s*\)' % sram, text) for sram in SRAMS):
             continue
         energies = {}
         for pin in SRAM_CLOCK_PINS:
@@ -79,7 +80,7 @@ def clock_pin_energy(folder):
                 raise CheckError(f"no internal power on {pin} in {path}")
             energies[pin] = sum(values) / len(values)
         return energies
-    raise CheckError(f"no Liberty view of {SRAM} in {folder}/power")
+    raise CheckError(f"no Liberty view of an SRAM in {folder}/power")
 
 
 def pin_activity(folder):
@@ -95,7 +96,7 @@ def pin_activity(folder):
 
 
 def classify_cell(name, cell):
-    if re.match(r"(FILLER|DECAP|TAPCELL)", cell) or cell == SRAM or cell == "droop_sensor":
+    if re.match(r"(FILLER|DECAP|TAPCELL)", cell) or cell in SRAMS or cell == "droop_sensor":
         return None
     if name.startswith("spare_"):
         return "spares"
@@ -141,7 +142,7 @@ def analyse(folder):
                 raise CheckError(f"{name}: parts do not add up to its total")
             instance_total += total
             dynamic = internal + switching
-            if cell == SRAM:
+            if cell in SRAMS:
                 srams += 1
                 pins = 0.0
                 for pin in SRAM_CLOCK_PINS:

@@ -59,9 +59,9 @@ proc clock_source { pin } {
   return [pin_net $pin]
 }
 
-set srams [lsort [lmap cell [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] { get_full_name $cell }]]
+set srams [lsort [lmap cell [get_cells -quiet -filter "ref_name == $::env(CHECK_SRAM_MASTER)" *] { get_full_name $cell }]]
 if { [llength $srams] != 17 } {
-  lappend misses "[llength $srams] fakeregfile_128x64 instances, 17 expected"
+  lappend misses "[llength $srams] $::env(CHECK_SRAM_MASTER) instances, 17 expected"
 }
 
 set bound [limit SRAM_CLOCK_DIFFERENCE_MAX_PS 10.0]
