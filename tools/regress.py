@@ -153,7 +153,10 @@ def main():
         w.writerow(["run", "seed", "simulator", "result", "first_failure"])
         w.writerows(results)
     n = last - first + 1
-    lines = [f"seeds {first} to {last}, {len(runs)} runs, design {design}" + (f", netlist {netlist}" if netlist else ""),
+    # files are named from the checkout, so that a committed table holds no build folder of one machine
+    named = lambda path: os.path.relpath(os.path.abspath(path)) if os.path.abspath(path).startswith(os.getcwd() + os.sep) else path
+    lines = [f"Made by tools/regress.py: seeds {first} to {last}, {len(runs)} runs, design {named(design)}"
+             + (f", netlist {named(netlist)}" if netlist else ""),
              f"{'run':34} " + " ".join(f"{sim:>10}" for sim in simulators) + "  failing seeds"]
     for args in runs:
         name = run_name(args)
