@@ -19,6 +19,7 @@ include tools/regress.mk
 include tools/r15.mk
 include tools/compact.mk
 include tools/rf64.mk
+include tools/rf64_equiv.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
