@@ -392,6 +392,24 @@ outline. Its ports, their edges and their order along each edge are release
 chains are stitched from its own placement, so their order, lengths and the
 polarity of each ``scan_out`` come from its layout.
 
+The derivative on 64-word register files (release 1.7) keeps release 1.6's
+ports, edges and pin order, and every port and register behaves as in
+release 1.6 except where the shallower tables show, as the design plan's
+section Derivative on 64-word register files (release 1.7) gives them:
+
+* Lookups address 64 words of each table with the indices and tags of that
+  section, so which blocks share an entry and which predictions result
+  follow from those formulas.
+* ``pred_meta`` keeps its layout. Bits 19 and 44 (the top bits of the
+  provider and allocation indices) are always 0, and the block ignores them
+  on ``commit_meta``.
+* The initialisation pass writes words 0 to 63 of all 17 macros. Wherever
+  this document gives the pass as words 0 to 127, ending at edge b+129 or in
+  cycle d+129, the derivative's pass ends 64 cycles earlier: word k is still
+  written at edge b+2+k (d+2+k in a barrier's refill), ``STATUS.init_busy``
+  reads 1 until word 63 is written, and ``fetch_ready`` and
+  ``commit_ready`` are high from the cycle that edge b+65 begins.
+
 The AXI handshake rows list the ready or valid that the block drives beside
 the one it receives. The resets are bounded at one ``clk`` period to the first
 synchroniser stage, with no hold requirement. The supplies ``VDD``, ``VSS`` and

@@ -1845,3 +1845,174 @@ skew in ``clk``                        61.3 ps              at most 80 ps
 =====================================  ===================  ===================
 
 The release 1.4 figures come from its run ``low_power_r1``.
+
+
+Derivative on 64-word register files (release 1.7)
+--------------------------------------------------
+
+Release 1.7 is a derivative of the compact low-power block for a core that
+trades prediction capacity for area. Every main table is half as deep and
+lives in 17 instances of the kit's two-clock masked register file
+``fakeregfile_64x64`` (8.36 x 28.0 um, the pins of the 128-word macro with
+6-bit addresses) in place of ``fakeregfile_128x64`` (8.36 x 33.6 um). The
+ports, their widths, edges and pin order, the pipeline and its latencies,
+the shadow structures, the barrier and ``CTRL[3]``, the SRAM clock gates of
+the low-power grade, the clocks, modes and budgets, the sensor, scan, spares
+and the power limit of 95 mW stay as in release 1.6. The goal is a die of at
+most 19,500 um2. Releases 1.0 to 1.6 stay as released.
+
+Tables at 64 words
+~~~~~~~~~~~~~~~~~~
+
+The RTL takes the table depth ``TABLE_WORDS`` (128 or 64) as a parameter of
+its package, and every width below follows from it. At 128 words the
+formulas are those of section Hashing, and the RTL is proved equal to
+release 1.5's. At 64 words one address or index bit leaves each table's
+index. It goes into the tag where the table has one, so that two blocks
+that differ only in that bit never hit each other's entries.
+
+=================  ==========================================  =============================================
+value              release 1.6 (128 words)                     release 1.7 (64 words)
+=================  ==========================================  =============================================
+tagged index       ``x_t`` (7 bits)                            ``x_t[5:0]``
+tagged tag         ``tag_t`` (9 bits)                          ``tag_t ^ {x_t[6], 8'b0}``
+base index         ``bidx = B[8:0]``                           ``bidx = {B[8] ^ B[7], B[6:0]}`` (8 bits)
+base word          ``bidx[8:2]``                               ``bidx[7:2]``
+BTB set            ``set = B[7:0]``, half ``set[7]``           ``set = B[6:0]``, half ``set[6]``
+BTB word           ``set[6:0]``                                ``set[5:0]``
+BTB tag            ``btag`` (13 bits)                          ``btag ^ {12'b0, B[7]}``
+macro address      7 bits                                      6 bits
+=================  ==========================================  =============================================
+
+Here ``x_t = B[6:0] ^ B[13:7] ^ fold(L_t, 7)`` is the 7-bit tagged index of
+section Hashing and ``tag_t`` and ``btag`` are that section's tags. The
+slot layout of every word, the base counter position ``p = 8 * bidx[1:0] +
+s`` and the BTB entry layout do not change. The capacity is:
+
+================  =============================  =============================
+table             release 1.6                    release 1.7
+================  =============================  =============================
+tagged, each      128 words, 1,024 entries       64 words, 512 entries
+base              4,096 counters                 2,048 counters
+BTB               4 ways of 256 sets (1,024)     4 ways of 128 sets (512)
+================  =============================  =============================
+
+What the dropped bits do:
+
+* Two lookups whose 7-bit tagged index differs only in bit 6 read the same
+  word and compare tags that differ in bit 8, so neither hits the other's
+  entry. A pair whose tags also differ only in bit 8 now shares an entry.
+* Two blocks that differ only in ``B[7]`` fall in the same BTB set with tags
+  that differ in bit 0 (and victim ways that differ), so neither hits.
+* Two blocks that differ only in ``B[8]`` use base words that differ in bit
+  5 of the word address. The base table has no tag, so blocks that differ in
+  both ``B[7]`` and ``B[8]`` share their base counters, as blocks 512 apart
+  shared them before.
+
+Metadata and shadow buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 bits of ``pred_meta`` keep their layout (section Metadata). The
+provider index [19:13] and the allocation index [44:38] stay 7-bit fields.
+At 64 words the index lies in [18:13] and [43:38], bits 19 and 44 are
+always 0 on ``pred_meta``, and the commit write set ignores them on
+``commit_meta``. The tags in [28:20] and [53:45] are the tags as stored, with
+the folded bit. The index field of a shadow buffer entry is 8 bits (``bidx``
+for the base table, the 6-bit index zero-extended for a tagged table), one
+bit less than the 9 bits of section Shadow buffer. The initialisation pass
+writes words 0 to 63, so it takes 64 cycles instead of 128.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The derivative's scan netlist holds 11,749.4 um2 of instances at the
+floorplan (``make rf64-area`` on the floorplan DEF of run ``rf64_r1``),
+866.0 um2 less than release 1.6's 12,615.4 um2.
+
+==========================  =================  =================
+class at the floorplan      release 1.6 (um2)  release 1.7 (um2)
+==========================  =================  =================
+SRAMs, 17                   4,775.2            3,979.4
+SRAMs with 2 um halos       6,291.5            5,721.9
+sensor                      120.0              120.0
+registers                   4,074.4            4,026.3
+clock gates                 42.3               42.3
+logic                       3,596.6            3,575.4
+instances without taps      12,615.4           11,749.4
+==========================  =================  =================
+
+The registers lose 132 bits, one index bit of each register that held an
+index, and the logic loses the comparators and multiplexers of those bits.
+At 65% and 1.6 : 1 the outline is found as in section Compact grade
+(release 1.6), Outline: 391 rows and 3,176 sites.
+
+======================================  ====================  ====================
+quantity                                release 1.6           release 1.7
+======================================  ====================  ====================
+core, width by height (um)              177.120 x 109.080     171.504 x 105.570
+core area (um2)                         19,320.2              18,105.7
+die, width by height (um)               181.440 x 113.400     175.824 x 109.890
+die area (um2)                          20,575.3              19,321.3
+starting utilization                    65.30%                64.89%
+standard cells over the free core       61.2%                 62.9%
+======================================  ====================  ====================
+
+The die saves 1,254.0 um2 (6.1%) a block, 0.080 mm2 on a 64-core die, and
+stays 178.7 um2 under the goal. The SRAMs save 795.9 um2 and the logic 70
+um2; the rest of the saving is the 65% applied to them. The standard cells
+sit slightly denser over the free core than in release 1.6, because the
+SRAM halos shrink less than the SRAMs.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns follow the data flow as in release 1.6: the tagged tables and
+the base table in three west columns around the west channel with their tag
+compares and the sensor, the BTB ways in three east columns around the east
+channel, the lookup path from the north pins through the middle to every
+table and back to the north pins, and the commit writes from the south pins
+through the middle.
+
+* Each SRAM has its signal pins on one 28.0 um edge, as many as before, so a
+  channel that two columns face serves the same 1,260 pins over a shorter
+  height. The west channel keeps 24 um for the sensor and its M4 access.
+* Three rows of 28 um take 84 of the core's 105.57 um. The rows stand
+  6.48 um apart (two gaps), with 4.32 and 4.29 um strips at the core's
+  bottom and top edges. In release 1.6 M6 was the only horizontal layer over
+  the double columns, and global routing left 62 tracks of M6 overflow
+  there. The gaps let M2, M4 and M6 cross every column at two more heights,
+  about 2 x 300 more horizontal tracks across each double column. Soft
+  placement blockages keep cells out of the gaps, except in the east inner
+  column, whose middle slot is free and open to cells (``flow/rf64/macros.tcl``).
+* The east channel is 22 um instead of 18 um. At 18 um the spares grid point
+  at x = 139.56 um fell 9 um deep into the east double column, beyond the
+  10.8 um that the spares hook searches. The middle of the core between the
+  inner columns is 75.1 um wide (84.8 um in release 1.6).
+* The sensor stands R0 in the west channel at the height of the base
+  table's SRAM (lower left corner at 16.56, 49.95 um), with its 2 um ring,
+  M1 to M4 blockage and own ``VDD_SNS`` straps built by the released
+  scripts. The tag compares of the west columns lie within 25 um of it.
+* Pins keep their layer, shape, edge and order. North, south and east pins
+  are scaled to the new edges, and the west pins keep one every eleventh M6
+  track with ``droop_alert`` at the height of the sensor's alert pin
+  (y = 53.994 um), by ``flow/rf64/pins.py``, which runs the compact grade's
+  generator with the derivative's die.
+
+Power grid, clock tree and spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The grid keeps its layers, widths and pitches. The cells' current is
+  about 7% less over a free core 5% smaller, so we expect an IR drop close
+  to release 1.6's 0.84%, under the 2% limit.
+* The clock tree keeps its structure. Release 1.6's flops spread 74.3 ps
+  after routing against the tree step's 22 to 25 ps, because the SRAM gate
+  hooks hung 57.5 fF of gate pins and 71 um of wire on the east level-2
+  trunk after the tree step had sized it (the study of the compact grade's
+  database). The derivative's post-tree hook therefore gives each SRAM's
+  pair of gates a clock buffer of its own, fed beside the driver of the tree
+  net that brings it to its target, with a budget of buffer inputs on any
+  tree net, and it reports the flops' own spread at the tree step.
+* The spares follow release 1.2's plan: 16 grid points of 37.8 by 29.97 um
+  and groups at the tag-compare clusters, the AXI block, the barrier and the
+  ID table, 24 groups in run ``rf64_r1``, each cell within 25 um of a whole
+  group, as the spares plan check measures.
