@@ -843,3 +843,203 @@ below. The plan was fixed as below.
      - low
      - Figures corrected.
      - none (text)
+
+Review of the 64-word derivative
+--------------------------------
+
+One more reviewer, who saw only the requirements, the specification, the
+interface and the derivative's limits, worked the plan of release 1.7
+through. The reviewer recomputed the capacity of every table, the
+initialisation pass, the metadata and shadow buffer widths, the SRAM area
+(17 x 234.08 um2), the register loss (48.1 um2, 132 scan flops), the core,
+die, aspect, utilization and savings of the outline, the halo area, the row
+stack and gaps, the middle width, the sensor's place at the base table's
+height, the west pin span (80.3 um around ``droop_alert``) and the spares
+grid, and found them right, apart from the figures below. Blocks that
+differ only in the bit that leaves an index never hit each other's entries,
+as the plan says, but a folded bit can cancel the bit that it is folded
+onto (R-1). Rows whose fix says "proposed" are open until the plan takes
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - ``B[7]`` is folded into ``btag`` bit 0, which already holds ``B[8]``.
+       Blocks 0x080 and 0x100 (4 KB apart) fall in set 0 with the same tag,
+       so a branch of one hits in the other with its slot and target. The
+       miss is never repaired, because ``main_hit`` is set at that slot, so
+       the commit does not fill the BTB and execute does not fill the shadow
+       BTB. Release 1.6 had no BTB alias within one aligned 64 MB region.
+     - high
+     - Taken: ``B[7]`` is folded into bit 12 (``btag ^ {B[7], 12'b0}``),
+       which holds only ``B[20]`` and ``B[33]``, in the specification and in
+       ``eco/rf64/rtl.patch``. The nearest alias is then 32 MB apart. The
+       victim way stays ``btag[1:0]``.
+     - ``+test=alias64``, with a pair of blocks that differ in ``B[7]`` and
+       ``B[8]``
+   * - R-2
+     - ``bidx = {B[8] ^ B[7], B[6:0]}`` makes blocks 0x0C0 and 0x140, 128
+       blocks (4 KB) apart, share base counters, so a contiguous 8 KB of
+       code can share 128 pairs of counters. With ``bidx = B[7:0]`` no two
+       blocks of any contiguous 256 share. The plan compares only with the
+       512-block distance of release 1.6.
+     - medium
+     - Kept, with this reason: the derivative's requirement is that two
+       blocks that differ only in the bit that leaves an index do not share
+       an entry, and ``B[7:0]`` would let every pair 256 blocks apart share
+       its counters silently. The nearer pairs that share under the XOR are
+       the specification's documented case (``B[7]`` and ``B[8]`` both
+       different).
+     - ``+test=alias64``
+   * - R-3
+     - The commit write set still addresses the base word as
+       ``commit_addr[8:2]`` and the BTB fill as set ``commit_addr[7:0]``
+       (section Commit write set), and the execute port records the base
+       index as ``B[8:0]``. The derivative gave only the lookup's formulas.
+       The interface's bullet names lookups alone.
+     - medium
+     - The plan now gives the commit's base word, BTB set and tag and the
+       execute port's base index at 64 words. Proposed: the interface's
+       first bullet names the commit writes as well.
+     - ``+test=last_word``, ``+test=alias64``
+   * - R-4
+     - The interface gives the derivative's reset figures (words at b+2+k,
+       ready from b+65) but leaves the barrier's to be derived: refill
+       d+2 to d+65, ``barrier_busy`` in r+2 to d+65, ready again from d+66,
+       and 68 cycles for a barrier with nothing in flight, in place of
+       d+129, d+130 and 132. A bench written from the document has to
+       guess which figures move.
+     - medium
+     - Proposed: list these four figures in the interface's paragraph on
+       the derivative.
+     - the bench's barrier tests in the derivative's sign-off run
+   * - R-5
+     - The interface says that every register behaves as in release 1.6, so
+       ``ID`` reads 0x4250_5501 in both depths and software cannot tell
+       which tables it has. The scan chains hold 132 fewer flops, so their
+       lengths and ``scan_out`` polarity are not release 1.6's either.
+     - low
+     - Proposed: a new ``ID`` constant for the derivative, and a sentence
+       that its chains come from its own layout.
+     - open
+   * - R-6
+     - Per-ID records (19 execute bits, 5,248 flops) and the shadow buffer
+       entry (26 bits) were left at their 128-word widths. The 132 lost
+       register bits are not broken down: 64 come from the records and 40
+       from the shadow buffer, the other 28 from index, result and write
+       registers.
+     - low
+     - The plan now gives 18 bits and 5,184 record flops, and 25-bit entries
+       and 1,780 flops for the shadow buffer. Proposed: itemise the other 28.
+     - none (text)
+   * - R-7
+     - The outline was said to be found as in the compact grade, which
+       rounds the height down to stay above 65%. That gives 390 rows and
+       3,168 sites (65.22%, die 19,226.5 um2). The plan has 391 rows, which
+       gives 64.89%.
+     - low
+     - The plan now says that the height is rounded up and gives the
+       390-row figures. Proposed: take 390 rows, or keep 391 on the floorplan
+       check's band with a written reason.
+     - ``checks/utilization.tcl`` and the floorplan check on run ``rf64_r1``
+   * - R-8
+     - Release 1.6's standard cells over the free core are 7,720.2 /
+       12,804.7 = 60.3%, not 61.2%. The area table omits the buffers and
+       inverters of repair (7.0 um2 in release 1.6, 6.0 um2 by difference
+       in the derivative), so neither column sums to its total. Its halo
+       figure for release 1.6 (6,291.5 um2) differs from the compact grade's
+       6,292.8 um2.
+     - low
+     - The plan now gives 60.3% and 62.9% in the text. Proposed: add the
+       repair class, read from ``make rf64-area``.
+     - none (text)
+   * - R-9
+     - With 6-bit addresses the macro has 208 signal pins, not as many as
+       before, so a channel serves 1,248 pins.
+     - low
+     - Figures corrected.
+     - none (text)
+   * - R-10
+     - The gaps add M2 and M4 tracks only. M6 already crosses the SRAMs at
+       every height, since they block M1 to M4.
+     - low
+     - Wording corrected. The 2 x 300 tracks are those of M2 and M4.
+     - sign-off's routing and DRC checks on run ``rf64_r1``
+   * - R-11
+     - With an 18 um east channel the grid point at core x = 137.4 um lies
+       in the east middle column, 7.74 um from its east edge, so the first
+       free site in the east channel is 9.74 um away, not beyond 10.8 um.
+       With 22 um the points at core y = 15, 44.97 and 74.94 um still fall
+       on that column, 3.74 um from its edge. The 4 um comes out of the
+       middle (79.1 to 75.1 um).
+     - low
+     - Proposed: give the reason from the nearer edge (a group of up to
+       4 um also has to fit within the search), or keep 18 um if the hook
+       reaches.
+     - spares plan check on run ``rf64_r1``
+   * - R-12
+     - Release 1.6's grid column at core x = 175.2 um falls outside the
+       171.504 um core, so no grid column lies within 34.1 um of the east
+       edge. A cell in the top strip at the north-east corner is 34.1 um
+       from the anchor at (137.4, 104.91) um. A cell in the bottom strip at
+       the south-east corner is 29 to 32 um from the group moved off
+       ``btb1_hi`` into the east channel. No tag-compare or control group
+       lies in the east. Taps, and the port buffers of any north or south
+       pins near the corners, can sit there. The plan gives no worst
+       distance.
+     - medium
+     - Proposed: a group at each east corner strip, or a grid column
+       anchored from the east edge, and the worst distance in the plan.
+     - spares plan check on run ``rf64_r1``
+   * - R-13
+     - The plan said that the tag compares of the west columns lie within
+       25 um of the sensor. Those of the top and bottom rows lie 15 to 44 um
+       from it, and those of the west inner column face the middle, 27.6 um
+       from the sensor at the top and bottom rows. The requirement is met by
+       the nearest compare logic, that of ``tage4_lo`` beside it.
+     - low
+     - Wording corrected.
+     - ``checks/sensor_keepout.tcl`` on run ``rf64_r1``
+   * - R-14
+     - The IR expectation rests on cell current falling by about 7%, but
+       the cell area at the floorplan falls by 0.9% (7,720.2 to 7,650.0
+       um2) with the same traffic, so cell current over a free core 5%
+       smaller rises by about 4%. Each macro draws its 2.86 mA over a
+       footprint 17% shorter, so fewer M8 and M7 straps cross it. The
+       1.4 ohm of via stacks per macro (25 single-cut stacks on each net)
+       is not derived again.
+     - medium
+     - Proposed: count the via stacks over a 28 um macro in each row and
+       state the expected drop from the 4% rise.
+     - sign-off's IR drop check in the derivative's sign-off run
+   * - R-15
+     - Stage budgets n+2, n+3 and c+2, the 10 ps bound between ``rclk`` and
+       ``wclk``, the gate size and the power all use the figures of the
+       128-word macro (218 ps read, 50 ps setup and hold, 25 fF clock pins,
+       1.345 pJ an edge, 50 ps inside). The plan gives none of the 64-word
+       macro's, and does not say that its behavioural model returns the old
+       word on a read and write of one word at one edge.
+     - medium
+     - Proposed: tabulate the 64-word macro's view figures beside the
+       128-word ones, redo any budget that moves, and state the model's
+       same-edge behaviour.
+     - the derivative's sign-off run (timing, power), ``checks/sram_clocks.tcl``
+   * - R-16
+     - The post-tree hook puts back a buffer in front of each SRAM's gate
+       pair, which release 1.4 removed (17 BUFx12f, 0.445 mW, 4.5 um2). The
+       plan gives no size, no expected insertion at the SRAM pins (buffer
+       and gate ahead of the 265 ps limit), no expected spread against
+       release 1.6's 74.3 ps and the 80 ps limit, and no number for the
+       budget of buffer inputs on a tree net.
+     - low
+     - Proposed: state the buffer, the budget and the expected insertion and
+       spread.
+     - ``checks/clock_tree.tcl`` and ``checks/sram_clocks.tcl`` on run
+       ``rf64_r1``

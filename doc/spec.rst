@@ -1880,14 +1880,19 @@ base index         ``bidx = B[8:0]``                           ``bidx = {B[8] ^ 
 base word          ``bidx[8:2]``                               ``bidx[7:2]``
 BTB set            ``set = B[7:0]``, half ``set[7]``           ``set = B[6:0]``, half ``set[6]``
 BTB word           ``set[6:0]``                                ``set[5:0]``
-BTB tag            ``btag`` (13 bits)                          ``btag ^ {12'b0, B[7]}``
+BTB tag            ``btag`` (13 bits)                          ``btag ^ {B[7], 12'b0}``
 macro address      7 bits                                      6 bits
 =================  ==========================================  =============================================
 
 Here ``x_t = B[6:0] ^ B[13:7] ^ fold(L_t, 7)`` is the 7-bit tagged index of
 section Hashing and ``tag_t`` and ``btag`` are that section's tags. The
 slot layout of every word, the base counter position ``p = 8 * bidx[1:0] +
-s`` and the BTB entry layout do not change. The capacity is:
+s`` and the BTB entry layout do not change. The commit write set and the
+execute resolution take their addresses by the same formulas: a base
+counter update goes to word ``{commit_addr[8] ^ commit_addr[7],
+commit_addr[6:2]}``, a BTB fill goes to set ``commit_addr[6:0]`` with the
+64-word ``btag`` of ``commit_addr``, and a resolution records the base
+table's ``bidx`` of ``exe_addr`` in the shadow buffer. The capacity is:
 
 ================  =============================  =============================
 table             release 1.6                    release 1.7
@@ -1903,7 +1908,9 @@ What the dropped bits do:
   word and compare tags that differ in bit 8, so neither hits the other's
   entry. A pair whose tags also differ only in bit 8 now shares an entry.
 * Two blocks that differ only in ``B[7]`` fall in the same BTB set with tags
-  that differ in bit 0 (and victim ways that differ), so neither hits.
+  that differ in bit 12, so neither hits. Bit 12 of ``btag`` otherwise
+  holds ``B[20] ^ B[33]`` alone, so the nearest blocks of one set that share
+  a tag through the folded bit lie 32 MB apart.
 * Two blocks that differ only in ``B[8]`` use base words that differ in bit
   5 of the word address. The base table has no tag, so blocks that differ in
   both ``B[7]`` and ``B[8]`` share their base counters, as blocks 512 apart
@@ -1919,7 +1926,10 @@ always 0 on ``pred_meta``, and the commit write set ignores them on
 ``commit_meta``. The tags in [28:20] and [53:45] are the tags as stored, with
 the folded bit. The index field of a shadow buffer entry is 8 bits (``bidx``
 for the base table, the 6-bit index zero-extended for a tagged table), one
-bit less than the 9 bits of section Shadow buffer. The initialisation pass
+bit less than the 9 bits of section Shadow buffer, so an entry holds 25 bits
+and the shadow buffer 1,780 flops with its age bits. Each per-ID record keeps
+18 metadata bits for execute instead of 19, so the records hold 5,184 flops
+besides their 128 flags. The initialisation pass
 writes words 0 to 63, so it takes 64 cycles instead of 128.
 
 Area and outline
@@ -1943,8 +1953,11 @@ instances without taps      12,615.4           11,749.4
 
 The registers lose 132 bits, one index bit of each register that held an
 index, and the logic loses the comparators and multiplexers of those bits.
-At 65% and 1.6 : 1 the outline is found as in section Compact grade
-(release 1.6), Outline: 391 rows and 3,176 sites.
+At 65% and 1.6 : 1 the core needs 18,076 um2 and a height of 390.7 rows.
+Section Compact grade (release 1.6), Outline rounds the height down, which
+here gives 390 rows and 3,168 sites (65.22%, die 175.392 x 109.620 um,
+19,226.5 um2). The derivative rounds it up to 391 rows and 3,176 sites, which
+leaves the starting utilization 0.11 points under 65%.
 
 ======================================  ====================  ====================
 quantity                                release 1.6           release 1.7
@@ -1954,14 +1967,14 @@ core area (um2)                         19,320.2              18,105.7
 die, width by height (um)               181.440 x 113.400     175.824 x 109.890
 die area (um2)                          20,575.3              19,321.3
 starting utilization                    65.30%                64.89%
-standard cells over the free core       61.2%                 62.9%
+standard cells over the free core       60.3%                 62.9%
 ======================================  ====================  ====================
 
 The die saves 1,254.0 um2 (6.1%) a block, 0.080 mm2 on a 64-core die, and
 stays 178.7 um2 under the goal. The SRAMs save 795.9 um2 and the logic 70
 um2; the rest of the saving is the 65% applied to them. The standard cells
-sit slightly denser over the free core than in release 1.6, because the
-SRAM halos shrink less than the SRAMs.
+sit denser over the free core than in release 1.6 (62.9% against 60.3%),
+because the SRAM halos shrink less than the SRAMs.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1973,14 +1986,15 @@ channel, the lookup path from the north pins through the middle to every
 table and back to the north pins, and the commit writes from the south pins
 through the middle.
 
-* Each SRAM has its signal pins on one 28.0 um edge, as many as before, so a
-  channel that two columns face serves the same 1,260 pins over a shorter
-  height. The west channel keeps 24 um for the sensor and its M4 access.
+* Each SRAM has its 208 signal pins on one 28.0 um edge, two fewer than
+  before because of the 6-bit addresses, so a channel that two columns face
+  serves 1,248 pins over a shorter height. The west channel keeps 24 um for
+  the sensor and its M4 access.
 * Three rows of 28 um take 84 of the core's 105.57 um. The rows stand
   6.48 um apart (two gaps), with 4.32 and 4.29 um strips at the core's
   bottom and top edges. In release 1.6 M6 was the only horizontal layer over
   the double columns, and global routing left 62 tracks of M6 overflow
-  there. The gaps let M2, M4 and M6 cross every column at two more heights,
+  there. The gaps let M2 and M4 cross every column at two more heights,
   about 2 x 300 more horizontal tracks across each double column. Soft
   placement blockages keep cells out of the gaps, except in the east inner
   column, whose middle slot is free and open to cells (``flow/rf64/macros.tcl``).
@@ -1991,7 +2005,9 @@ through the middle.
 * The sensor stands R0 in the west channel at the height of the base
   table's SRAM (lower left corner at 16.56, 49.95 um), with its 2 um ring,
   M1 to M4 blockage and own ``VDD_SNS`` straps built by the released
-  scripts. The tag compares of the west columns lie within 25 um of it.
+  scripts. The compares of ``tage4_lo`` sit beside it in the channel, well
+  within 25 um. The compares of the top and bottom rows lie 15 to 44 um
+  from it, as in the earlier releases.
 * Pins keep their layer, shape, edge and order. North, south and east pins
   are scaled to the new edges, and the west pins keep one every eleventh M6
   track with ``droop_alert`` at the height of the sensor's alert pin

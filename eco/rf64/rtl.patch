@@ -362,11 +362,11 @@ diff -ruN a/rtl/bpu_pkg.sv b/rtl/bpu_pkg.sv
 +    end
 +  endfunction
 +
-+  // Block bits above the set go into the low bits of the tag.
++  // Block bits above the set go into the top bits of the tag, which no other bit of B[42:34] reaches.
 +  function automatic logic [BTB_TAG_BITS-1:0] btb_tag(input block_t block);
 +    btb_tag = block[20:8] ^ block[33:21] ^ {4'b0, block[42:34]};
 +    for (int i = BTB_SET_BITS; i < FULL_BTB_SET_BITS; i++) begin
-+      btb_tag[i - BTB_SET_BITS] = btb_tag[i - BTB_SET_BITS] ^ block[i];
++      btb_tag[BTB_TAG_BITS - FULL_BTB_SET_BITS + i] = btb_tag[BTB_TAG_BITS - FULL_BTB_SET_BITS + i] ^ block[i];
 +    end
 +  endfunction
 +
