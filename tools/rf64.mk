@@ -38,7 +38,7 @@ RF64_FINAL = $(RF64_RESULTS)/6_final.odb
 RF64_DEF = $(RF64_LAYOUT_DIR)/bpu_final.def
 RF64_SPARES_EDITS = $(RF64_LAYOUT_DIR)/spares_edits.txt
 RF64_INPUTS = $(COMPACT_INPUTS) constraints/rf64/func.sdc \
-  $(addprefix flow/rf64/,config.mk floorplan.tcl macros.tcl io.tcl io_status.tcl pins.txt post_cts.tcl)
+  $(addprefix flow/rf64/,config.mk floorplan.tcl macros.tcl io.tcl io_status.tcl pins.txt post_cts.tcl spares.tcl)
 
 RF64_VARIABLES = SRAM_MASTER=fakeregfile_64x64 LAYOUT_DIR=$(RF64_LAYOUT_DIR) LAYOUT_NETLIST=$(RF64_SYNTH_NETLIST) \
   LAYOUT_SDC=$(PROJECT_DIR)/constraints/rf64/func.sdc LAYOUT_CONFIG=$(PROJECT_DIR)/flow/rf64/config.mk \
