@@ -29,3 +29,7 @@ export POST_IO_PLACEMENT_TCL = $(RF64_DIR)/io_status.tcl
 # Each SRAM's pair of clock gates gets a clock buffer of its own, fed at the
 # driver of a tree net (post_cts.tcl).
 export POST_CTS_TCL = $(RF64_DIR)/post_cts.tcl
+
+# SPARE CELLS
+# Release 1.2's plan with a fifth grid column at the east edge (spares.tcl).
+export PRE_DETAIL_PLACE_TCL = $(RF64_DIR)/spares.tcl

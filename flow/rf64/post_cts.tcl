@@ -6,12 +6,22 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] p
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# FLOPS BEFORE THE GATES
 proc flop_spread {} {
-  # earliest and latest clock pin of the flops of clk
+  # Earliest and latest clock pin of the flops of clk. The flops behind the
+  # AXI divider are also reached by clk, but they belong to axi_clk, which has
+  # its own insertion target.
+  set divided {}
+  foreach cell [all_registers -clock axi_clk -edge_triggered -cells] {
+    dict set divided [get_full_name $cell] 1
+  }
   set earliest {}
   set latest {}
   set count 0
   foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == CLK"] {
+    if { [dict exists $divided [string range [get_full_name $pin] 0 end-4]] } {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if { ![string is double -strict $arrival] } {
       continue
@@ -202,7 +212,7 @@ estimate_parasitics -placement
 
 # Each pass times the tree again, moves every buffer more than 5 ps off
 # target to the feed that corrects its measured error, and keeps the best
-# feed and size that any pass measured.
+# feed that any pass measured.
 set best {}
 for { set pass 0 } { $pass < 5 } { incr pass } {
   set candidates [feed_candidates]
@@ -211,10 +221,9 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
     lassign $entry sram gates root_name buffer
     set error [expr { [mean [pair_arrivals $sram $gates]] - $macro_target }]
     set feed [[$buffer findITerm A] getNet]
-    set master [$buffer getMaster]
     set key [$sram getName]
     if { ![dict exists $best $key] || abs($error) < abs([lindex [dict get $best $key] 0]) } {
-      dict set best $key [list $error $feed $master]
+      dict set best $key [list $error $feed]
     }
     if { abs($error) <= 5.0 } {
       continue
@@ -239,25 +248,19 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
   estimate_parasitics -placement
 }
 
-# back to the best feed where the last pass did worse
+# back to the best feed where the last pass did worse and its budget allows
 set restored 0
 foreach entry $branches {
   lassign $entry sram gates root_name buffer
-  lassign [dict get $best [$sram getName]] error feed master
-  if { [[[$buffer findITerm A] getNet] getName] == [$feed getName] } {
+  lassign [dict get $best [$sram getName]] error feed
+  set name [$feed getName]
+  if { [[[$buffer findITerm A] getNet] getName] == $name || [dict get $::feed_count $name] >= $::feed_budget } {
     continue
   }
   lassign [gate_place $gates] x y
-  set input [$buffer findITerm A]
-  dict incr ::feed_count [[$input getNet] getName] -1
-  $input disconnect
-  $input connect $feed
-  dict incr ::feed_count [$feed getName]
-  $buffer swapMaster $master
   set driver [net_driver $feed]
-  set box [$driver getBBox]
-  set place_x [expr { $x >= [$box xMax] ? [$box xMax] : [$box xMin] - [$master getWidth] }]
-  $buffer setLocation $place_x [$box yMin]
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  move_feed $buffer $feed $driver [expr { double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu }] $x
   incr restored
 }
 if { $restored > 0 } {
@@ -293,7 +296,8 @@ if { $apart > 0 } {
 
 # FLOP SPREAD
 # Taken over the flops alone, since report_clock_skew counts the SRAM gate
-# pins with them. The tree builder is asked for 60 ps.
+# pins with them. The tree builder is asked for 60 ps. The arrivals carry the
+# SDC's late derate, so the figure is about 5% above the nominal spread.
 lassign [flop_spread] count earliest latest
 set spread [expr { [lindex $latest 1] - [lindex $earliest 1] }]
 utl::info FLW 1087 [format "%d flops of clk arrive at %.1f ps (%s) to %.1f ps (%s), %.1f ps apart" $count \
