@@ -1935,9 +1935,11 @@ writes words 0 to 63, so it takes 64 cycles instead of 128.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The derivative's scan netlist holds 11,749.4 um2 of instances at the
-floorplan (``make rf64-area`` on the floorplan DEF of run ``rf64_r1``),
-866.0 um2 less than release 1.6's 12,615.4 um2.
+The derivative's scan netlist holds 11,575.3 um2 of instances at the
+floorplan (``make area-classes`` on the floorplan DEF of run ``rf64_r2``),
+1,040.1 um2 less than release 1.6's 12,615.4 um2. Run ``rf64_r1``'s netlist,
+before the BTB tag fold moved to bit 12, held 11,749.4 um2; synthesis of
+the changed RTL found a smaller netlist (42,090 cells against 44,336).
 
 ==========================  =================  =================
 class at the floorplan      release 1.6 (um2)  release 1.7 (um2)
@@ -1945,36 +1947,35 @@ class at the floorplan      release 1.6 (um2)  release 1.7 (um2)
 SRAMs, 17                   4,775.2            3,979.4
 SRAMs with 2 um halos       6,291.5            5,721.9
 sensor                      120.0              120.0
-registers                   4,074.4            4,026.3
+registers                   4,074.4            4,029.4
 clock gates                 42.3               42.3
-logic                       3,596.6            3,575.4
-instances without taps      12,615.4           11,749.4
+buffers of repair           7.0                8.4
+logic                       3,596.6            3,396.0
+instances without taps      12,615.4           11,575.3
 ==========================  =================  =================
 
 The registers lose 132 bits, one index bit of each register that held an
 index, and the logic loses the comparators and multiplexers of those bits.
-At 65% and 1.6 : 1 the core needs 18,076 um2 and a height of 390.7 rows.
+At 65% and 1.6 : 1 the core needs 17,808 um2 and a height of 387.7 rows.
 Section Compact grade (release 1.6), Outline rounds the height down, which
-here gives 390 rows and 3,168 sites (65.22%, die 175.392 x 109.620 um,
-19,226.5 um2). The derivative rounds it up to 391 rows and 3,176 sites, which
-leaves the starting utilization 0.11 points under 65%.
+here gives 387 rows (65.25%). The derivative rounds it up to 388 rows and
+3,152 sites, which leaves the starting utilization 0.08 points under 65% and
+a little more room for the denser standard cells.
 
 ======================================  ====================  ====================
 quantity                                release 1.6           release 1.7
 ======================================  ====================  ====================
-core, width by height (um)              177.120 x 109.080     171.504 x 105.570
-core area (um2)                         19,320.2              18,105.7
-die, width by height (um)               181.440 x 113.400     175.824 x 109.890
-die area (um2)                          20,575.3              19,321.3
-starting utilization                    65.30%                64.89%
+core, width by height (um)              177.120 x 109.080     170.208 x 104.760
+core area (um2)                         19,320.2              17,831.0
+die, width by height (um)               181.440 x 113.400     174.528 x 109.080
+die area (um2)                          20,575.3              19,037.5
+starting utilization                    65.30%                64.92%
 standard cells over the free core       60.3%                 62.9%
 ======================================  ====================  ====================
 
-The die saves 1,254.0 um2 (6.1%) a block, 0.080 mm2 on a 64-core die, and
-stays 178.7 um2 under the goal. The SRAMs save 795.9 um2 and the logic 70
-um2; the rest of the saving is the 65% applied to them. The standard cells
-sit denser over the free core than in release 1.6 (62.9% against 60.3%),
-because the SRAM halos shrink less than the SRAMs.
+The die saves 1,537.8 um2 (7.5%) a block, 0.098 mm2 on a 64-core die, and
+stays 462.5 um2 under the goal. The standard cells sit denser over the free
+core than in release 1.6, because the SRAM halos shrink less than the SRAMs.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1990,8 +1991,8 @@ through the middle.
   before because of the 6-bit addresses, so a channel that two columns face
   serves 1,248 pins over a shorter height. The west channel keeps 24 um for
   the sensor and its M4 access.
-* Three rows of 28 um take 84 of the core's 105.57 um. The rows stand
-  6.48 um apart (two gaps), with 4.32 and 4.29 um strips at the core's
+* Three rows of 28 um take 84 of the core's 104.76 um. The rows stand
+  6.48 um apart (two gaps), with 4.32 and 3.48 um strips at the core's
   bottom and top edges. In release 1.6 M6 was the only horizontal layer over
   the double columns, and global routing left 62 tracks of M6 overflow
   there. The gaps let M2 and M4 cross every column at two more heights,
@@ -2001,7 +2002,7 @@ through the middle.
 * The east channel is 22 um instead of 18 um. At 18 um the spares grid point
   at x = 139.56 um fell 9 um deep into the east double column, beyond the
   10.8 um that the spares hook searches. The middle of the core between the
-  inner columns is 75.1 um wide (84.8 um in release 1.6).
+  inner columns is 73.8 um wide (84.8 um in release 1.6).
 * The sensor stands R0 in the west channel at the height of the base
   table's SRAM (lower left corner at 16.56, 49.95 um), with its 2 um ring,
   M1 to M4 blockage and own ``VDD_SNS`` straps built by the released
@@ -2028,7 +2029,12 @@ Power grid, clock tree and spares of the derivative
   pair of gates a clock buffer of its own, fed beside the driver of the tree
   net that brings it to its target, with a budget of buffer inputs on any
   tree net, and it reports the flops' own spread at the tree step.
-* The spares follow release 1.2's plan: 16 grid points of 37.8 by 29.97 um
-  and groups at the tag-compare clusters, the AXI block, the barrier and the
-  ID table, 24 groups in run ``rf64_r1``, each cell within 25 um of a whole
-  group, as the spares plan check measures.
+* The spares follow release 1.2's plan of 37.8 by 29.97 um grid points and
+  groups at the tag-compare clusters, the AXI block, the barrier and the ID
+  table. In the derivative's core that grid has four columns and three rows,
+  and run ``rf64_r1`` left cells 32.4 um from a group along the east edge.
+  Where the grid's last column or row lies more than 25 um from the east or
+  north edge of the core, one more stands 6 um inside that edge
+  (``flow/rf64/spares.tcl``): 20 grid points and 28 groups in run
+  ``rf64_r2``, where each cell must have a whole group within 25 um, as the
+  spares plan check measures.

@@ -46,3 +46,5 @@ compact_r2,44747,sign-off (record missing),+44.2,0,+34.2,+10.5,86,0,19320,53684,
 compact_r3,44747,sign-off --record,+71.0,0,+23.4,+6.9,145,0,19320,53691,65.30,compact_r3.rst
 compact_r4,44747,sign-off --record,+27.1,0,+30.3,+14.4,62,0,19320,54037,65.30,compact_r4.rst
 release_1_6,44747,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade then the low-power grade then release 1.5 then the compact grade with sign-off --release of all eight (3632af3),+27.1,0,+30.3,+14.4,62,0,19320,54037,65.30,release_1_6.rst
+rf64_r1,44336,flow only (no sign-off),+91.2,0,+26.9,,33,0,18106,52996,64.89,rf64_r1.rst
+rf64_r2,42090,flow only (no sign-off),+83.5,0,+32.9,,2,0,17831,49491,64.92,rf64_r2.rst

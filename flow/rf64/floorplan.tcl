@@ -4,15 +4,15 @@ source [file join [file dirname [info script]] .. scan_swap.tcl]
 
 # OUTLINE
 # 65% starting utilization at 1.6 : 1. With the core margin of 2.16 um, a
-# die of 1.6 : 1 needs a core width of 1.6 x height + 2.592 um; 391 rows of
-# 0.27 um and 3,176 sites of 0.054 um give a core of 171.504 x 105.570 um
-# and a die of 175.824 x 109.890 um (19,321.3 um2). The pin plan (pins.txt)
+# die of 1.6 : 1 needs a core width of 1.6 x height + 2.592 um; 388 rows of
+# 0.27 um and 3,152 sites of 0.054 um give a core of 170.208 x 104.760 um
+# and a die of 174.528 x 109.080 um (19,037.5 um2). The pin plan (pins.txt)
 # is made for this die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::env(CORE_MARGIN)
-set core_width 171.504
-set core_height 105.570
+set core_width 170.208
+set core_height 104.760
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 

@@ -42,7 +42,7 @@ set width [expr { double([[$sample getMaster] getWidth]) / $dbu }]
 set height [expr { double([[$sample getMaster] getHeight]) / $dbu }]
 
 # ROWS
-# Three rows of 28 um take 84 of the core's 105.57 um. The rest is split into
+# Three rows of 28 um take 84 of the core's 104.76 um. The rest is split into
 # two gaps of 6.48 um between the rows and two strips at the core's edges, so
 # that M2 and M4 run east to west across every column at three heights
 # besides M6 over the SRAMs. In the compact grade M6 was the only horizontal

@@ -13,7 +13,7 @@ import os
 import sys
 
 # die of floorplan.tcl (DEF units)
-CORE_WIDTH, CORE_HEIGHT = 171504, 105570
+CORE_WIDTH, CORE_HEIGHT = 170208, 104760
 MARGIN = 2160
 NEW_DIE = (CORE_WIDTH + 2 * MARGIN, CORE_HEIGHT + 2 * MARGIN)
 

@@ -89,12 +89,13 @@ proc cells_of { pattern { registers 1 } } {
 
 # GRID
 # Columns 37.8 um (700 sites) and rows 29.97 um (111 rows) apart, the first
-# 24 um and 15 um inside the core. The derivative's core is 171.5 um wide,
-# so the grid has four columns where release 1.6 had five, and the cells
-# along the east edge lay up to 32.4 um from a group (run rf64_r1). A fifth
-# column therefore stands 6 um inside the east edge of the core; its points
-# fall on the east outer SRAMs, and their groups are packed beside them as
-# for any anchor on an SRAM.
+# 24 um and 15 um inside the core. Where the last column or row of that grid
+# lies more than 25 um from the core's east or north edge, one more stands
+# 6 um inside that edge. The derivative's core is 170.2 by 104.8 um, so the
+# grid has four columns and three rows where release 1.6 had five and four,
+# and the cells along the east edge lay up to 32.4 um from a group (run
+# rf64_r1). The points of the extra column fall on the east outer SRAMs, and
+# their groups are packed beside them as for any anchor on an SRAM.
 set core [$block getCoreArea]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
@@ -102,17 +103,26 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set pitch_x [expr { 700 * $site_width }]
 set pitch_y [expr { 111 * $row_height }]
+set edge_reach [expr { round(25.0 * $dbu) }]
+set edge_inset [expr { round(6.0 * $dbu) }]
+
 set columns {}
 for { set x [expr { [$core xMin] + round(24.0 * $dbu) }] } { $x < [$core xMax] } { incr x $pitch_x } {
   lappend columns $x
 }
-set east_column [expr { [$core xMax] - round(6.0 * $dbu) }]
-if { $east_column - [lindex $columns end] > round(25.0 * $dbu) } {
-  lappend columns $east_column
+if { [$core xMax] - [lindex $columns end] > $edge_reach } {
+  lappend columns [expr { [$core xMax] - $edge_inset }]
+}
+set grid_rows {}
+for { set y [expr { [$core yMin] + round(15.0 * $dbu) }] } { $y < [$core yMax] } { incr y $pitch_y } {
+  lappend grid_rows $y
+}
+if { [$core yMax] - [lindex $grid_rows end] > $edge_reach } {
+  lappend grid_rows [expr { [$core yMax] - $edge_inset }]
 }
 set groups {}
 foreach x $columns {
-  for { set y [expr { [$core yMin] + round(15.0 * $dbu) }] } { $y < [$core yMax] } { incr y $pitch_y } {
+  foreach y $grid_rows {
     lappend groups [list grid [list $x $y]]
   }
 }
