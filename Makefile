@@ -248,21 +248,24 @@ early-low-power: low-power-place
 
 # CI
 # The patched sources are made first. Three lanes then run side by side, each
-# a list of steps in turn: the bench of
-# release 1.5 with its mutants and coverage; the lock, design and bench checks
-# of every released configuration and the lock and design checks of the
-# compact grade, the bench with the RTL's assertions and the four-state check;
+# a list of steps in turn: the bench of release 1.5 with its mutants and
+# coverage, and the 64-word derivative's RTL at 128 words proved equal to
+# release 1.5's; the lock, design and bench checks of every released
+# configuration and the lock and design checks of the compact grade and the
+# derivative, the bench with the RTL's assertions and the four-state check;
 # and the compact grade's flow through placement with its equivalence, early
-# sign-off, floorplan check and scan shift. The mutants and coverage of the
+# sign-off, floorplan check and scan shift, then the derivative's flow through
+# placement with its early sign-off and floorplan check. The mutants and coverage of the
 # released benches, and the flows of release 1.0 and the low-power grade, run
 # in make signoff. Every step runs, each lane keeps its log in build/ci, and the
 # target fails if any step failed.
 CI_ONLY = lock,design,bench
-CI_LANE_CURRENT = bench-r15
+CI_LANE_CURRENT = bench-r15 rf64-equiv-rtl
 CI_LANE_RELEASED = "bench BENCH_ONLY=$(CI_ONLY)" "bench-eco BENCH_ONLY=$(CI_ONLY)" "bench-metal BENCH_ONLY=$(CI_ONLY)" \
-  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" bench-compact bench-assert xcheck
+  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" bench-compact \
+  "bench-rf64 BENCH_ONLY=lock,design" bench-assert xcheck
 CI_LANE_FLOW = compact-place compact-equiv-place early-compact compact-layout-check \
-  "scan-sim SCAN_STAGE=compact-place SCAN_ODB=$(COMPACT_RESULTS)/3_place.odb"
+  "scan-sim SCAN_STAGE=compact-place SCAN_ODB=$(COMPACT_RESULTS)/3_place.odb" rf64-place early-rf64 rf64-layout-check
 CI_DIR = $(PROJECT_DIR)/build/ci
 
 # $(call ci_lane,NAME,STEPS): the steps in turn, with their times, into build/ci/NAME.log
@@ -279,7 +282,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(call ci_lane,sources,"eco-src metal-src g950-src low-power-src r15-src"); \
+	$(call ci_lane,sources,"eco-src metal-src g950-src low-power-src r15-src rf64-src rf64-128-src"); \
 	$(call ci_lane,current,$(CI_LANE_CURRENT)) & \
 	$(call ci_lane,released,$(CI_LANE_RELEASED)) & \
 	$(call ci_lane,flow,$(CI_LANE_FLOW)) & \
@@ -299,4 +302,5 @@ ci:
 
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
-	  build/bench_assert build/eco build/spares build/metal build/g950 build/low-power build/r15 build/regress
+	  build/bench_assert build/eco build/spares build/metal build/g950 build/low-power build/r15 build/regress \
+	  build/rf64 build/rf64-128
