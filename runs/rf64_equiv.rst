@@ -162,3 +162,7 @@ Not covered
   word 64 of each.
 - Glitches on clocks and resets, as in every RTL proof of the project.
 - The eight unread ``found_ctr`` bits, which nothing observes.
+
+The BTB tag fold moved from bit 0 to bit 12 after the review (row R-1). The
+proof ran again on ``rtl.patch`` of commit 7b9a0a1 and gave the same verdict,
+3158 of 3158 points compared, unpaired 8 and 0, in 17.7 s.
