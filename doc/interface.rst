@@ -653,9 +653,11 @@ Registers
      - 0
      - rising edges of the sensor alert
 
-The counters are 32 bits and wrap. They, ``STATUS`` and the alert edge
-detector live in the ``clk`` domain and are reset by the core reset. While the
-core is in reset, ``STATUS`` reads 0x0000_0002 and the counters read 0.
+The counters are 32 bits and wrap. Each counts an event at the ``clk`` edge
+that ends the event's cycle, ``TAKEN`` at the edge that ends the delivery
+cycle. They, ``STATUS`` and the alert edge detector live in the ``clk`` domain
+and are reset by the core reset. While the core is in reset, ``STATUS`` reads
+0x0000_0002 and the counters read 0.
 
 ``CTRL`` and ``TRIM`` live in the AXI domain. ``predict_en`` at 0 makes every
 prediction not taken at slot 7 with no known branch. ``shadow_en`` at 0 stops
@@ -766,11 +768,11 @@ the refill it reads ``barrier_busy`` 1, ``init_busy`` 1 and zero counts.
 
 A request meets other events as follows.
 
-* A second request is ignored while ``STATUS.barrier_busy`` would read 1, in
-  any phase. Every table write between the two requests lands before the
-  clear and nothing is trained after it, so the running barrier serves both.
-  Two writes take effect at least 6 ``clk`` cycles apart, so a second request
-  never meets the request cycle of the first.
+* A second request is ignored when ``STATUS.barrier_busy`` reads 1 in its
+  request cycle r+1, in any phase. Every table write between the two requests
+  lands before the clear and nothing is trained after it, so the running
+  barrier serves both. Two writes take effect at least 6 ``clk`` cycles
+  apart, so a second request never meets the request cycle of the first.
 * A request whose cycle r+1 falls while the core reset acts is dropped, and is
   not taken after the reset. The reset clears the same state.
 * A core reset in any phase ends the barrier. From the cycle in which the

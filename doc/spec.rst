@@ -112,8 +112,8 @@ bits       field
 
 A way hits when it is valid, its tag equals ``btag`` and its slot is at or
 after the fetch offset. The main winner is the hit with the lowest slot, ties
-going to the lowest way. With no hit the victim way is the lowest invalid way,
-else ``btag[1:0]``.
+going to the lowest way. The victim way is the lowest invalid way, else
+``btag[1:0]``, whether or not a way hits at another slot.
 
 Macros
 ~~~~~~
@@ -207,7 +207,8 @@ known and either it is unconditional or its direction counter says taken.
 ``pred_target`` is the branch target when taken, ``{B, s+1, 2'b00}`` when a
 branch is known at slot ``s`` below 7 and not taken, and ``{B+1, 5'b0}``
 otherwise. With ``CTRL.predict_en`` at 0 no branch is known and every
-prediction is not taken at slot 7.
+prediction is not taken at slot 7, and in its metadata main_hit and
+shadow_btb are 0 and way is the victim way.
 
 On-path test and history
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,9 +403,10 @@ when ``m.known`` and ``m.slot == s``, a beat with ``commit_branch`` at 1 writes:
    provider was right, down when it was wrong) only when the alternate
    prediction differed from the provider's, and saturates at 0 and 3.
 2. Allocation, when the branch is conditional, an allocation table is named,
-   and the branch was mispredicted (``at_slot``) or was taken although another
-   slot was predicted. The entry ``{m.alloc_tag, taken ? 4 : 3, 2'b00}`` goes
-   to ``m.alloc_table`` at ``m.alloc_index`` and slot ``s``.
+   and the branch was mispredicted (``at_slot``, with ``commit_taken``
+   different from ``m.taken``) or was taken without ``at_slot``. The entry
+   ``{m.alloc_tag, taken ? 4 : 3, 2'b00}`` goes to ``m.alloc_table`` at
+   ``m.alloc_index`` and slot ``s``.
 3. BTB fill, when the branch was taken and the main BTB did not already hold
    it at that slot. The entry ``{1, cond, s, btag, target[47:2]}`` goes to set
    ``commit_addr[7:0]``, way ``m.way``, with a full mask.
