@@ -95,7 +95,8 @@ endef
 # in its environment. The lines of the edit list that match PREFIX_SUMMARY
 # are shown, and the flow's final report, GDS, DEF and netlist follow as for
 # the release. PREFIX_SCRIPT and PREFIX_SCRIPT_INPUTS are stamped. NETLIST is
-# the flow's synthesis netlist, which the flow does not read again.
+# the flow's synthesis netlist, which the flow does not read again. The flow's
+# settings are flow/config.mk unless PREFIX_CONFIG names others.
 define variant_layout
 $(1)_DIR = $$(PROJECT_DIR)/build/$(2)
 $(1)_LAYOUT_DIR = $$($(1)_DIR)/layout
@@ -111,7 +112,7 @@ $(1)_STAMP = $$($(1)_DIR)/stamps/layout
 $$(call content_stamp,$$($(1)_STAMP),$$($(1)_SCRIPT) $$($(1)_SCRIPT_INPUTS) flow/final_report.tcl,$$($(1)_FINAL))
 
 $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -C $$(FLOW_HOME) -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$$(or $$($(1)_CONFIG),$$(PROJECT_DIR)/flow/config.mk) \
   WORK_HOME=$$($(1)_LAYOUT_DIR) \
   FLOW_VARIANT=$(2) \
   OPENROAD_EXE=$$(LAYOUT_TOOL) \
