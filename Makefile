@@ -18,6 +18,7 @@ include tools/rdata.mk
 include tools/regress.mk
 include tools/r15.mk
 include tools/compact.mk
+include tools/r161.mk
 include tools/rf64.mk
 include tools/rf64_equiv.mk
 include checks/checks.mk
@@ -92,7 +93,8 @@ views-readback: $(addprefix $(READBACK_DIR)/,lef.record gds.record \
 # configuration. The 950 MHz grade and the low-power grade are new
 # implementations of release 1.2's function, and release 1.5 signs off the
 # low-power grade's database with its own bench. Release 1.6 lays the
-# low-power grade's netlist out in the compact outline. Each is followed by
+# low-power grade's netlist out in the compact outline, and release 1.6.1 lays
+# out the same grade's RTL with three repairs by the same flow. Each is followed by
 # the project's own checks of what the sign-off does not measure, and the
 # views of release 1.2, of both grades and of the compact grade are built and
 # read back. The flow checks through placement of release 1.0 and of the
@@ -203,6 +205,15 @@ signoff: clean
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-compact"; \
 	done; \
+	echo "== release 1.6.1, compact grade with three RTL repairs"; \
+	$(MAKE) --no-print-directory r161-src r161-synth r161-equiv-synth r161-final r161-eco-layout || failed="$$failed r161"; \
+	$(DRY_RUN)signoff run $(R161_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-r161"; \
+	for step in "targets $(R161_CHECKS)" "check-sram-clocks $(R161_CHECKS)" r161-spares-check \
+	  r161-layout-check "scan-sim $(R161_SCAN)" "bench-assert $(R161_BENCH)" r161-equiv-place early-r161 \
+	  power-groups-r161 r161-area regress-r161 regress-gates-r161 r161-views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}-r161"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
 
@@ -239,7 +250,8 @@ bench-low-power: low-power-src
 
 # the bench of release 1.5, in a folder of its own
 bench-r15: r15-src
-	signoff run $(R15_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bpu_1_5_bench
+	signoff run $(R15_SIGNOFF_CONFIG) --only $(if $(BENCH_ONLY),$(BENCH_ONLY),lock,design,bench,mutants,coverage) \
+	  --out build/signoff/bpu_1_5_bench
 
 # constraints and taps of the low-power grade's placed block
 early-low-power: low-power-place
@@ -248,24 +260,25 @@ early-low-power: low-power-place
 
 # CI
 # The patched sources are made first. Three lanes then run side by side, each
-# a list of steps in turn: the bench of release 1.5 with its mutants and
-# coverage, and the 64-word derivative's RTL at 128 words proved equal to
-# release 1.5's; the lock, design and bench checks of every released
-# configuration and the lock and design checks of the compact grade and the
-# derivative, the bench with the RTL's assertions and the four-state check;
-# and the compact grade's flow through placement with its equivalence, early
-# sign-off, floorplan check and scan shift, then the derivative's flow through
-# placement with its early sign-off and floorplan check. The mutants and coverage of the
-# released benches, and the flows of release 1.0 and the low-power grade, run
-# in make signoff. Every step runs, each lane keeps its log in build/ci, and the
-# target fails if any step failed.
+# a list of steps in turn: the bench of release 1.6.1 with its mutants and
+# coverage and with the RTL's assertions, and the 64-word derivative's RTL at
+# 128 words proved equal to release 1.6.1's; the lock, design and bench checks
+# of every other released configuration and the lock and design checks of the
+# compact grade and the derivative, release 1.0's bench with the RTL's
+# assertions and the four-state check; and release 1.6.1's flow through
+# placement with its equivalence, early sign-off, floorplan check and scan
+# shift, then the derivative's flow through placement with its early sign-off
+# and floorplan check. The mutants and coverage of the other benches, and the
+# flows of release 1.0, the low-power grade and release 1.6, run in make
+# signoff. Every step runs, each lane keeps its log in build/ci, and the target
+# fails if any step failed.
 CI_ONLY = lock,design,bench
-CI_LANE_CURRENT = bench-r15 rf64-equiv-rtl
+CI_LANE_CURRENT = bench-r161 "bench-assert $(R161_BENCH)" rf64-equiv-rtl
 CI_LANE_RELEASED = "bench BENCH_ONLY=$(CI_ONLY)" "bench-eco BENCH_ONLY=$(CI_ONLY)" "bench-metal BENCH_ONLY=$(CI_ONLY)" \
-  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" bench-compact \
-  "bench-rf64 BENCH_ONLY=lock,design" bench-assert xcheck
-CI_LANE_FLOW = compact-place compact-equiv-place early-compact compact-layout-check \
-  "scan-sim SCAN_STAGE=compact-place SCAN_ODB=$(COMPACT_RESULTS)/3_place.odb" rf64-place early-rf64 rf64-layout-check
+  "bench-950 BENCH_ONLY=$(CI_ONLY)" "bench-low-power BENCH_ONLY=$(CI_ONLY)" \
+  "bench-r15 BENCH_ONLY=$(CI_ONLY)" bench-compact "bench-rf64 BENCH_ONLY=lock,design" bench-assert xcheck
+CI_LANE_FLOW = r161-place r161-equiv-place early-r161 r161-layout-check \
+  "scan-sim SCAN_STAGE=r161-place SCAN_ODB=$(R161_RESULTS)/3_place.odb" rf64-place early-rf64 rf64-layout-check
 CI_DIR = $(PROJECT_DIR)/build/ci
 
 # $(call ci_lane,NAME,STEPS): the steps in turn, with their times, into build/ci/NAME.log
@@ -282,7 +295,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(call ci_lane,sources,"eco-src metal-src g950-src low-power-src r15-src rf64-src rf64-128-src"); \
+	$(call ci_lane,sources,"eco-src metal-src g950-src low-power-src r15-src r161-src rf64-src rf64-128-src"); \
 	$(call ci_lane,current,$(CI_LANE_CURRENT)) & \
 	$(call ci_lane,released,$(CI_LANE_RELEASED)) & \
 	$(call ci_lane,flow,$(CI_LANE_FLOW)) & \
@@ -303,4 +316,4 @@ ci:
 clean:
 	rm -rf build/synth build/layout build/equiv build/signoff build/checks build/scan build/xcheck build/handoff \
 	  build/bench_assert build/eco build/spares build/metal build/g950 build/low-power build/r15 build/regress \
-	  build/rf64 build/rf64-128
+	  build/rf64 build/rf64-128 build/r161 build/r161-eco

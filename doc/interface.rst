@@ -980,7 +980,8 @@ Where requests meet
      - Ignored.
    * - A resolution that finds its shadow structure full
      - The youngest unretired entry is replaced if it is younger than the
-       resolution. Otherwise the resolution is dropped, and lookups fall back
+       resolution in program order (by ID, and within one ID the higher slot
+       is younger). Otherwise the resolution is dropped, and lookups fall back
        to the main tables for that branch.
    * - A resolution whose key is held by an older unretired entry
      - Dropped. The older entry is kept.

@@ -340,6 +340,10 @@ when a resolution arrives:
   replaced when it is younger than the resolution. Otherwise the resolution is
   dropped. Retired entries count as the oldest.
 
+Age is program order: by ID, and within one ID by slot, the higher slot
+younger. A taken branch ends its fetch block, so a resolution at a later slot
+of the same ID is on the wrong path.
+
 The youngest unretired entry comes from a registered table of pairwise age
 bits, one bit for each pair of entries (120 in the shadow BTB, 780 in the
 shadow buffer). A write refreshes the bits of the entry it writes. Two
