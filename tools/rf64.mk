@@ -1,20 +1,20 @@
 # RELEASE 1.7, THE DERIVATIVE ON 64-WORD REGISTER FILES
-# Release 1.5's sources (build/r15/src) with the patch set of eco/rf64/ in the
-# order below, in build/rf64/src. rtl.patch makes the table depth a parameter
-# of the package and leaves it at 128 words; words.patch sets 64 words and puts
-# in the 64-word macro, its wrapper and its model; model.patch and tb.patch
-# give the reference model and the bench the same depth. build/rf64-128/src
-# holds release 1.5's sources with rtl.patch alone, which is proved equal to
-# release 1.5's RTL.
+# Release 1.6.1's sources (build/r161/src) with the patch set of eco/rf64/ in
+# the order below, in build/rf64/src. rtl.patch makes the table depth a
+# parameter of the package and leaves it at 128 words; words.patch sets 64 words
+# and puts in the 64-word macro, its wrapper and its model; model.patch and
+# tb.patch give the reference model and the bench the same depth.
+# build/rf64-128/src holds release 1.6.1's RTL with rtl.patch alone, which is
+# proved equal to release 1.6.1's RTL.
 RF64_PATCH_ORDER = rtl words model tb
 RF64_PATCHES = $(foreach name,$(RF64_PATCH_ORDER),$(wildcard $(PROJECT_DIR)/eco/rf64/$(name).patch))
 $(eval $(call variant_sources,RF64,rf64,$(ECO_PATCHES) $(METAL_PATCHES) $(LOW_POWER_PATCHES) $(R15_PATCHES) \
-  $(RF64_PATCHES)))
+  $(R161_PATCHES) $(RF64_PATCHES)))
 $(eval $(call variant_synth,RF64,rf64,constraints/rf64/func.sdc))
 $(RF64_SYNTH_NETLIST) $(RF64_EQUIV_DIR)/synth.proved: SRAM_MASTER = fakeregfile_64x64
 $(eval $(call variant_equiv,RF64,rf64))
 $(eval $(call variant_sources,RF128,rf64-128,$(ECO_PATCHES) $(METAL_PATCHES) $(LOW_POWER_PATCHES) $(R15_PATCHES) \
-  $(wildcard $(PROJECT_DIR)/eco/rf64/rtl.patch)))
+  $(wildcard $(PROJECT_DIR)/eco/1_6_1/rtl.patch $(PROJECT_DIR)/eco/rf64/rtl.patch)))
 
 RF64_SIGNOFF_CONFIG = signoff/bpu_rf64.toml
 RF64_BENCH = BENCH_DESIGN=$(RF64_DESIGN) BENCH_RTL_DIR=$(RF64_SRC)/rtl BENCH_ASSERT_DIR=$(PROJECT_DIR)/build/bench_assert/rf64

@@ -1,7 +1,7 @@
-# RELEASE 1.7 AT 128 WORDS AGAINST RELEASE 1.5, RTL TO RTL
+# RELEASE 1.7 AT 128 WORDS AGAINST RELEASE 1.6.1, RTL TO RTL
 # rtl.patch makes the table depth a parameter and leaves it at 128 words, so build/rf64-128/src must be
-# release 1.5's function with the same register names. As for low-power-equiv-rtl, the candidate RTL is
-# taken to generic gates (rtl_gates.tcl) and proved equal to the reference of release 1.5's RTL, every
+# release 1.6.1's function with the same register names. As for low-power-equiv-rtl, the candidate RTL is
+# taken to generic gates (rtl_gates.tcl) and proved equal to the reference of release 1.6.1's RTL, every
 # register paired by name, no input held. Only exit 0, with every point compared, passes.
 #   make rf64-equiv-rtl RF64_EQUIV_RTL=build/rf64_rtl_work/bad_hash RF64_EQUIV_NAME=bad_hash
 RF64_EQUIV_RTL ?= $(RF128_SRC)
@@ -11,13 +11,13 @@ RF64_EQUIV_RTL_FILES = $(shell $(DESIGN_PATHS) rtl $(RF64_EQUIV_RTL)/design.json
 RF64_EQUIV_THREADS ?= 4
 RF64_EQUIV_BUDGET_S ?= 900
 
-# Release 1.5 keeps the eight unread counter bits of low-power-equiv-rtl (u_shadow_buffer.found_ctr[0][s][2]):
+# Release 1.6.1 keeps the eight unread counter bits of low-power-equiv-rtl (u_shadow_buffer.found_ctr[0][s][2]):
 # both references hold them and the gates drop them, so the golden keeps exactly eight unpaired points.
 RF64_EQUIV_UNREAD ?= 8
 
 .PHONY: rf64-equiv-rtl
 
-rf64-equiv-rtl: | $(R15_DESIGN) $(RF128_DESIGN)
+rf64-equiv-rtl: | $(R161_DESIGN) $(RF128_DESIGN)
 	@test -f $(RF64_EQUIV_RTL)/design.json || { echo "rf64-equiv-rtl: no design.json in $(RF64_EQUIV_RTL)"; exit 1; }
 	rm -rf $(RF64_EQUIV_DIR)
 	mkdir -p $(RF64_EQUIV_DIR)/in
@@ -28,8 +28,8 @@ rf64-equiv-rtl: | $(R15_DESIGN) $(RF128_DESIGN)
 	  || { tail -20 $(RF64_EQUIV_DIR)/gates.log; exit 1; }
 	cp $(RF64_EQUIV_DIR)/bpu.gates.v $(RF64_EQUIV_DIR)/in/candidate.v
 
-# reference of release 1.5
-	$(call variant_reference,R15,$(RF64_EQUIV_DIR)/in/golden.v,)
+# reference of release 1.6.1
+	$(call variant_reference,R161,$(RF64_EQUIV_DIR)/in/golden.v,)
 
 # proof
 	@printf '%s\n' \
@@ -56,7 +56,7 @@ rf64-equiv-rtl: | $(R15_DESIGN) $(RF128_DESIGN)
 	    outputs, pins = report["counted"]["outputs_compared"], report["counted"]["box_pins_compared"]; \
 	    stores, seconds = report["counted"]["stores"], report["resources"]["wall_s"]; \
 	    unpaired = (golden["one_sided"], candidate["one_sided"]); \
-	    print(f"$(RF64_EQUIV_NAME) against 1.5: {compared} of {wanted} points compared ({outputs} outputs, " \
+	    print(f"$(RF64_EQUIV_NAME) against 1.6.1: {compared} of {wanted} points compared ({outputs} outputs, " \
 	          f"{pins} macro and sensor pins), stores {stores[0]} and {stores[1]}, " \
 	          f"unpaired {unpaired[0]} and {unpaired[1]}, {seconds:.1f} s"); \
 	    sys.exit(0 if report["exit_code"] == 0 and compared == wanted and golden["open"] == 0 \
