@@ -1,6 +1,6 @@
 diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
---- a/model/bpu_model.sv	2026-12-24 16:14:01.123370679 +0000
-+++ b/model/bpu_model.sv	2026-12-24 16:14:01.128332550 +0000
+--- a/model/bpu_model.sv
++++ b/model/bpu_model.sv
 @@ -1,6 +1,7 @@
  // Cycle-accurate behavioural reference model of the branch predictor, for the testbench scoreboard.
  module bpu_model #(
@@ -93,8 +93,8 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    endfunction
  
    function automatic logic [2:0] sat3(logic [2:0] counter, logic taken);
-@@ -269,6 +309,10 @@
-     return 6'(next_id - 6'd1 - id);
+@@ -276,6 +316,10 @@
+     return age(id, next_id) < age(other_id, next_id) || (id == other_id && slot > other_slot);
    endfunction
  
 +  initial
@@ -104,7 +104,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    // STATE
    logic [1:0]  core_sync = 2'b00;
    logic [1:0]  axi_seen_sync = 2'b00;   // clk-domain copy of axi_rst_n for the divider clear
-@@ -279,7 +323,7 @@
+@@ -286,7 +330,7 @@
    logic        both_in_reset;
    logic        axi_edge;
  
@@ -113,7 +113,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    logic [7:0]  init_count;
    logic        init_done;
  
-@@ -371,7 +415,7 @@
+@@ -378,7 +422,7 @@
      alert <= bpu_tb_pkg::droop_level > trim;
  
    // PORT HANDSHAKES
@@ -122,7 +122,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    assign fetch_ready = ready_q && !core_rst;
    assign commit_ready = !core_rst && init_done && !barrier_clear;
    assign lookup_accept = fetch_valid && fetch_ready;
-@@ -439,12 +483,10 @@
+@@ -446,12 +490,10 @@
      logic [42:0] block;
      logic [2:0]  offset;
      logic [8:0]  base_index;
@@ -136,7 +136,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      result = '0;
      result.hashed = hashed;
      for (int t = 1; t <= 4; t++) begin
-@@ -453,7 +495,7 @@
+@@ -460,7 +502,7 @@
      end
      result.base_word = mem[BASE_MACRO][base_index[8:2]];
      for (int way = 0; way < 4; way++)
@@ -145,7 +145,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
  
      if (shadow_en) begin
        for (int entry = 0; entry < SBTB_DEPTH; entry++) begin
-@@ -482,16 +524,16 @@
+@@ -489,16 +531,16 @@
    // The reads of read_tables() as the macros see them: both tagged halves, the base word and the addressed BTB half.
    function automatic void log_reads(hashed_t hashed);
      logic [42:0] block;
@@ -166,7 +166,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    endfunction
  
    // Per-slot provider, alternate and allocation choice, and the main BTB winner (cycle n+3).
-@@ -513,7 +555,7 @@
+@@ -520,7 +562,7 @@
      int              position;
      block = read.hashed.lookup.addr[47:5];
      offset = read.hashed.lookup.addr[4:2];
@@ -175,7 +175,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      tag_btb = btb_tag(block);
      result = '0;
      result.hashed = read.hashed;
-@@ -627,7 +669,6 @@
+@@ -634,7 +676,6 @@
      logic [1:0]  useful;
      logic [1:0]  useful_new;
      logic [13:0] tage_entry;
@@ -183,7 +183,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
  
      // execute
      logic [63:0] exe_meta;
-@@ -700,8 +741,8 @@
+@@ -707,8 +748,8 @@
        init_count_new = init_count;
        if (!init_done) begin
          for (int index = 0; index < MACROS; index++) begin
@@ -194,7 +194,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
          end
          init_count_new = init_count + 8'd1;
        end
-@@ -841,7 +882,7 @@
+@@ -848,7 +889,7 @@
            // counter update
            if (commit_q.cond && at_slot) begin
              if (beat_meta[12:10] == 3'd0) begin
@@ -203,7 +203,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
                position = 2 * (8 * int'(base_index[1:0]) + int'(commit_q.slot));
                write_en[BASE_MACRO] <= 1'b1;
                write_addr[BASE_MACRO] <= base_index[8:2];
-@@ -861,7 +902,7 @@
+@@ -868,7 +909,7 @@
                macro = tage_macro(int'(beat_meta[12:10]), commit_q.slot);
                position = 14 * int'(commit_q.slot[1:0]);
                write_en[macro] <= 1'b1;
@@ -212,7 +212,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
                write_data[macro] <= 64'(tage_entry) << position;
                write_mask[macro] <= 64'h3fff << position;
              end
-@@ -874,17 +915,16 @@
+@@ -881,17 +922,16 @@
              macro = tage_macro(int'(beat_meta[37:35]), commit_q.slot);
              position = 14 * int'(commit_q.slot[1:0]);
              write_en[macro] <= 1'b1;
@@ -233,7 +233,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
              write_data[macro] <= {1'b1, commit_q.cond, commit_q.slot, btb_tag(commit_q.block), commit_q.target[47:2]};
              write_mask[macro] <= '1;
            end
-@@ -927,7 +967,8 @@
+@@ -934,7 +974,8 @@
                                      cond: exe_q.cond, target: exe_q.target[47:2]};
          exe_write_q.sbuf_entry <= '{valid: 1'b1, retired: 1'b0, id: exe_q.id,
                                      table_number: exe_meta[12:10],
@@ -243,7 +243,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
                                      slot: exe_q.slot,
                                      ctr: (exe_meta[12:10] == 3'd0) ? {1'b0, sat2(exe_meta[55:54], exe_q.taken)}
                                                                     : sat3(exe_meta[31:29], exe_q.taken)};
-@@ -1014,7 +1055,7 @@
+@@ -1025,7 +1066,7 @@
          sbuf[entry] <= sbuf_new[entry];
        // A flush accepted at this edge frees every ID after flush_id, and the lookup accepted with it is dropped.
        ready_count = flush_accept ? 6'(flush_id + 6'd1 - oldest_id_new) : 6'(next_id_new - oldest_id_new);

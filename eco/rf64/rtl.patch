@@ -437,7 +437,7 @@ diff -ruN a/rtl/bpu_shadow_buffer.sv b/rtl/bpu_shadow_buffer.sv
          default: lookup_index[e] = search_base_index;
        endcase
        search_hit[e] = entry_valid[e] && (entry_index[e] == lookup_index[e]);
-@@ -145,7 +145,7 @@
+@@ -148,7 +148,7 @@
  
      id_t id_word;
      logic [2:0] table_word;
