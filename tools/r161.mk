@@ -47,13 +47,14 @@ r161-report:
 	$(MAKE) --no-print-directory layout-report $(R161_VARIABLES)
 
 # TIMING ECO
-# The last setup misses of the routed block are mended by threshold swaps on a
-# copy of its final database (flow/r161/timing_eco.tcl), in build/r161-eco
+# The early SRAM gate pairs of the routed block get buffers and its last setup
+# misses are mended by threshold swaps, on a copy of its final database
+# (flow/r161/timing_eco.tcl), in build/r161-eco
 # (flow variant r161-eco); the report, GDS, DEF and netlist follow as for the
 # layout. The checks, sign-off and views take this database.
 R161_ECO_SCRIPT = flow/r161/timing_eco.tcl
 R161_ECO_CONFIG = $(PROJECT_DIR)/flow/compact/config.mk
-R161_ECO_SUMMARY = swapped cells|setup
+R161_ECO_SUMMARY = early|new cells|nets rerouted|pins now|swapped cells|setup
 $(eval $(call variant_layout,R161_ECO,r161-eco,$(R161_RESULTS),5_9_r161,$(R161_SYNTH_NETLIST)))
 r161-eco-layout: r161-final
 
@@ -108,10 +109,10 @@ r161-area: r161-eco-layout
 	done
 	$(MAKE) --no-print-directory area-classes CHECK_DEF=$(R161_ECO_DEF) CHECK_LOGS=$(PROJECT_DIR)/build/checks/r161/area_final
 
-# release 1.6 beside the repaired block
+# power by groups of the release's sign-off run
 power-groups-r161:
 	$(MAKE) --no-print-directory power-groups CHECK_LOGS=$(PROJECT_DIR)/build/checks/r161 \
-	  POWER_GROUPS="compact=$(PROJECT_DIR)/build/signoff/bpu_compact,34.4 r161=$(PROJECT_DIR)/build/signoff/bpu_1_6_1,34.4"
+	  POWER_GROUPS="r161=$(PROJECT_DIR)/build/signoff/bpu_1_6_1,34.4"
 
 # the release's bench list on its routed netlist, seeds 1 to 5
 regress-gates-r161: r161-eco-layout r161-src
