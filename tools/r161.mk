@@ -54,7 +54,7 @@ r161-report:
 # layout. The checks, sign-off and views take this database.
 R161_ECO_SCRIPT = flow/r161/timing_eco.tcl
 R161_ECO_CONFIG = $(PROJECT_DIR)/flow/compact/config.mk
-R161_ECO_SUMMARY = early|new cells|nets rerouted|pins now|swapped cells|setup
+R161_ECO_SUMMARY = early|new cells|sensor|nets rerouted|pins now|swapped cells|setup
 $(eval $(call variant_layout,R161_ECO,r161-eco,$(R161_RESULTS),5_9_r161,$(R161_SYNTH_NETLIST)))
 r161-eco-layout: r161-final
 
