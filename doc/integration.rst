@@ -474,3 +474,25 @@ change.
 
 ``make views`` builds the grade's views in ``build/handoff/compact/`` and
 reads them back at 1.176 ns, with the grade's own ``spares.csv``.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 takes the place of release 1.6 in the same outline, with the
+same pin plan, supply pins and pin order, so the chip's floorplan, netlist
+and constraints stay as they are. Its scan chains are stitched from its own
+placement, and its spare cells are listed in its own ``spares.csv``. Three
+behaviours at the ports change, each to what the interface document states:
+
+* A resolution that finds its shadow structure full keeps the older entry
+  in program order when two entries share an ID (the higher slot is the
+  younger), so a lookup after a flush behind a taken branch can find that
+  branch in the shadow BTB where release 1.6 could miss.
+* A second barrier request ignored in the refill's last cycle no longer
+  holds ``fetch_ready`` low in d+130.
+* The RTL's assertions rest from the first scan shift cycle until a core
+  reset, so a simulation of the chip that shifts with the resets released
+  no longer stops in the block. No gate depends on them.
+
+``make r161-views`` builds the release's views in ``build/handoff/r161/``
+and reads them back at 1.176 ns.

@@ -48,3 +48,7 @@ compact_r4,44747,sign-off --record,+27.1,0,+30.3,+14.4,62,0,19320,54037,65.30,co
 release_1_6,44747,clean rebuild of 1.0 then 1.1 then the spares base then the metal ECO then the 950 MHz grade then the low-power grade then release 1.5 then the compact grade with sign-off --release of all eight (3632af3),+27.1,0,+30.3,+14.4,62,0,19320,54037,65.30,release_1_6.rst
 rf64_r1,44336,flow only (no sign-off),+91.2,0,+26.9,,33,0,18106,52996,64.89,rf64_r1.rst
 rf64_r2,42090,flow only (no sign-off),+83.5,0,+32.9,,2,0,17831,49491,64.92,rf64_r2.rst
+r161_r1,44888,sign-off --only slack on the routed block before the ECO,-3.6,-5.2,,+12.8,107,0,19320,55315,65.37,r161_r1.rst
+r161_r1,44888,sign-off --record after the ECO of 17 threshold swaps (own clock check failed at 92.7 ps),+6.4,0,+34.2,+12.8,107,0,19320,55318,65.37,r161_r1.rst
+r161_r1,44888,sign-off --record after the ECO with three SRAM pair buffers (Liberty alert bound failed at 178.1 ps),+13.1,0,+34.2,+12.8,107,0,19320,55318,65.37,r161_r1.rst
+r161_r1,44888,sign-off --record after the ECO with the sensor clock moved and five hold buffers (release database),+11.5,0,+34.5,+12.8,107,0,19320,55323,65.37,r161_r1.rst

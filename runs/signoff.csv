@@ -31,6 +31,23 @@ bpu_1_5,setup_slack_ns,0.086641
 bpu_1_5,synth_cells,44747
 bpu_1_5,timed_endpoints,60475
 bpu_1_5,wire_length_um,554841
+bpu_1_6_1,bench_cycles,6133
+bpu_1_6_1,bench_lookup_rate_pct,100
+bpu_1_6_1,bench_power_window_end_ns,1593.48
+bpu_1_6_1,bench_power_window_start_ns,182.28
+bpu_1_6_1,cell_area_um2,8695.72
+bpu_1_6_1,core_area_um2,19320.2
+bpu_1_6_1,die_area_um2,20575.3
+bpu_1_6_1,excepted_endpoints,16
+bpu_1_6_1,exceptions,8
+bpu_1_6_1,hold_slack_ns,0.012844
+bpu_1_6_1,max_delays_ns,1.347
+bpu_1_6_1,period_ns,1.176
+bpu_1_6_1,power_mw,71.8731
+bpu_1_6_1,setup_slack_ns,0.011469
+bpu_1_6_1,synth_cells,44888
+bpu_1_6_1,timed_endpoints,60475
+bpu_1_6_1,wire_length_um,553878
 bpu_950,bench_cycles,6133
 bpu_950,bench_lookup_rate_pct,100
 bpu_950,bench_power_window_end_ns,1425.46
