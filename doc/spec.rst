@@ -495,9 +495,10 @@ has.
   with no reset, so that a request whose first ``clk`` cycle falls in a core
   reset is not seen after it. The module holds three state flops (drain,
   clear and refill) and ignores a request edge while any of them is set.
-* In the request cycle and through the drain, the data input of the ID
-  table's ready register is held at 0, so ``fetch_ready`` falls one cycle
-  after the request is taken and no lookup enters.
+* In the cycle of a request that is taken and through the drain, the data
+  input of the ID table's ready register is held at 0, so ``fetch_ready``
+  falls one cycle after the request is taken and no lookup enters. An
+  ignored request holds nothing.
 * The drain cannot wait for every ID to be freed. Lookups that fetch
   discarded after a prediction that left the sequential path are freed only
   by the commit beat of a later on-path lookup or by a flush, and neither
