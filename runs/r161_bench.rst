@@ -54,8 +54,8 @@ After the repair:
   coverage): all pass, bench 15 of 15, coverage 681 of 681 lines and 254 of
   254 branches, mutants 30 of 30 and 20 of 20 in control logic.
 * ``make bench-assert`` on release 1.6.1's sources: 12 of 12 runs.
-* ``make regress-r161 REGRESS_LAST=10``: seeds 1 to 10 in both simulators,
-  240 of 240 runs. Seeds 11 to 50 were not run.
+* ``make regress-r161``, in two parts (seeds 1 to 10 and 11 to 50): 1,200
+  of 1,200 runs in both simulators (``tools/regress/bench_1_6_1_*.txt``).
 * At 64 words, on the derivative's rebased sources, the same cases with the
   second barrier write at d+64: ``make bench-rf64`` all pass (coverage 682
   of 682 lines and 254 of 254 branches, mutants 30 of 30), the bench with
