@@ -144,4 +144,5 @@ the scan shift through the 16 chains, the bench with the RTL's assertions
 (12 of 12), the read-back of the views (the SS model's alert bound 105.5
 ps) and the gate-level regression (60 of 60, ``tools/regress/gates_1_6_1.txt``).
 
-Not run here: the DRC windows beyond the 46 that each sign-off run draws.
+The DRC draws are in ``drc_windows_1_6_1.rst``: with the record run they
+reach 186 of the 188 windows that hold standard cells.
